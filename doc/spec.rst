@@ -1,0 +1,549 @@
+Bowsprit-ACQ specification
+==========================
+
+Bowsprit-ACQ is the acquisition and tracking baseband of a satellite asset-tracking
+terminal. It takes 4-bit I/Q samples from the RF transceiver at 26 MHz, decimates them
+by 16 to 1.625 MS/s, captures snapshots of up to 16,384 samples, searches 256 code
+phases by two frequency slices by 16 Doppler bins, keeps the eight strongest hypotheses
+and tracks up to four of them on the live stream. A host steers it over SPI. The chip
+is one flat level, ``bowsprit``, with the core ``bowsprit_core`` inside a 54-pad ring,
+built in IHP SG13G2.
+
+Ports, registers, frames and the outcome of colliding requests are given in the
+interface specification. This document gives the function, the number formats, the
+sequencing and the implementation plan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - func, bist
+     - shift
+     - Drives
+   * - ``clk``
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - 50 ns
+     - every unit except the front end and the TAP
+   * - ``sample_clk``
+     - ``sample_clk``
+     - 38.461 ns (26 MHz)
+     - 50 ns
+     - ``frontend``, write side of ``sample_fifo``
+   * - ``tck``
+     - ``tck``
+     - 100 ns
+     - 100 ns
+     - ``jtag_tap``
+
+The three clocks are asynchronous to each other in func and bist. In shift the tester
+drives ``clk`` and ``sample_clk`` with one 20 MHz waveform and they are timed as one
+synchronous pair. There are no generated clocks. Rate changes use clock enables.
+
+* func: normal operation.
+* bist: the TAP has started the memory BIST, ``clk`` runs at 115 MHz and every macro
+  has its BIST port selected.
+* shift: ``test_mode`` and ``scan_en`` are high. Every ``reset_sync`` passes ``rst_n``
+  straight through and every ``clock_gate`` is open.
+
+Pattern generation must pulse only one of ``clk`` and ``sample_clk`` in each capture
+cycle and hold the other still, because the paths from ``sample_fifo`` storage into the
+``clk`` domain are not timed for hold as a synchronous pair.
+
+Data flow
+---------
+
+The pipeline runs from the west edge (transceiver) to the north-east (accumulation
+memories).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``frontend``
+     - ``sample_clk``
+     - pad registers, live count, two third-order CIC decimators by 16, rounding to
+       4 bits, AGC and the registered gain word ``trx_agc``
+   * - ``sample_fifo``
+     - both
+     - asynchronous FIFO, 8 entries, Gray pointers, one decimated sample and its live
+       count an entry
+   * - ``snapshot_store``
+     - ``clk``
+     - four 512x64 macros, packs 8 samples a word on capture, streams one word every
+       two cycles during a pass
+   * - ``code_store``
+     - ``clk``
+     - 256x32 replica macro, arbitration between the search stream, host and channels
+   * - ``carrier_rotator``
+     - ``clk``
+     - four sample rotators a cycle, NCO of the current slice
+   * - ``correlator_array``
+     - ``clk``
+     - ``NUM_PHASES`` code phases with I and Q accumulators and a shadow chain
+   * - ``partial_store``
+     - ``clk``
+     - ping-pong pair of 512x32 macros
+   * - ``fft16``
+     - ``clk``
+     - streaming 16-point FFT across the partials of one phase
+   * - ``power_accum``
+     - ``clk``
+     - squared magnitude, scaling, saturating read-modify-write into four 512x64
+       macros
+   * - ``peak_sort``
+     - ``clk``
+     - eight strongest bins of the last dwell
+   * - ``search_ctrl``
+     - ``clk``
+     - dwell, slice, group and pass sequencing, memory grants, search settings
+   * - ``track_channel`` (x4)
+     - ``clk``
+     - carrier and code NCOs, early, prompt and late correlators
+   * - ``track_loop``
+     - ``clk``
+     - shared discriminators and loop filters, one channel at a time
+   * - ``spi_slave``, ``regfile``
+     - ``clk``
+     - oversampled SPI mode 0, registers, memory windows, interrupt
+   * - ``jtag_tap``
+     - ``tck``
+     - IEEE 1149.1 TAP with BYPASS, IDCODE and MBIST
+   * - ``mbist``
+     - ``clk``
+     - March C- on every macro through its BIST port
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``sram_*``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each SRAM wrapper ties ``A_DLY`` high
+and registers ``A_DOUT`` in a flop at the macro's pin edge, so a read returns its data
+two cycles after the request. ``NUM_PHASES`` (``N`` below) is a parameter of
+``bowsprit_core`` and is one of 24, 26, 29 and 32.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right (floor).
+Saturation clips to the range of the result.
+
+Front end
+~~~~~~~~~
+
+Raw samples ``trx_i`` and ``trx_q`` are 4-bit signed (-8 to 7). Raw sample ``m`` is the
+value registered by the pad register at the ``m``-th rising edge of ``sample_clk`` at
+which the ``sample_clk`` domain is out of reset. The ``reset_sync`` of that domain
+releases at the second rising edge after ``rst_n`` rises, so raw sample 0 is the value
+at the pads at the third rising edge after ``rst_n`` rises.
+
+The live count is a 36-bit counter on the ungated branch of ``sample_clk``. Only
+``rst_n`` resets it. Its low 4 bits are the decimation phase (raw sample ``m`` has phase
+``m mod 16``) and its upper 32 bits are the count ``n`` of the decimated sample being
+formed, so the count wraps after 2^32 samples (44 minutes).
+
+Each decimator is a CIC of order 3, rate 16 and differential delay 1, with 16-bit
+modular integrators and combs. It is equivalent to the 46-tap filter
+``h = b * b * b`` (``b`` a boxcar of 16 ones, ``*`` convolution). The decimated value
+of sample ``n`` is
+
+``o[n] = sum(h[k] * x[16n + 15 - k], k = 0..45)``
+
+and is exact in 16 bits (``|o| <= 32768``). It is rounded and saturated to 4 bits:
+
+``s[n] = sat4((o[n] + 512) >>> 10)``
+
+The decimator output is pushed into ``sample_fifo`` with its count ``n`` only when all
+46 raw samples of the window were integrated while the decimator was enabled and out of
+reset. After an enable or a front-end reset the first three decimated samples are
+therefore dropped, and the fourth is exact. The reference model starts at ``s[n]``.
+
+The AGC counts, over windows of 1,024 decimated samples, the I and Q values whose
+magnitude is 4 or more (``s <= -4`` or ``s >= 4``), 0 to 2,048 a window. At the end of a
+window the gain word drops by one if the count is above ``AGC_HIGH`` and rises by one
+if it is below ``AGC_LOW``, within 0 to 31. ``trx_agc`` resets to 16 and holds the
+manual value of ``AGC_CTRL`` while the AGC is disabled. The AGC settings are static: the
+host changes them only while the AGC is disabled.
+
+Snapshot
+~~~~~~~~
+
+A snapshot holds ``S = 16 L`` samples, with ``L`` from 104 to 1,024 in steps of 8.
+Sample ``t`` of the snapshot (``t = 0`` is the first captured) is stored in word
+``w = t >> 3`` at byte ``t mod 8`` (bits ``8(t mod 8) + 7`` down to ``8(t mod 8)``),
+with I in the upper nibble and Q in the lower. Word ``w`` lies in macro
+``u_snap[w >> 9]`` at address ``w mod 512``.
+
+Replica
+~~~~~~~
+
+The replica has one bit per sample over a code period of ``P`` samples, ``P`` a
+multiple of 32 from 256 to 8,192. Replica bit ``k`` lies in ``u_code`` word ``k >> 5``,
+bit ``k mod 32``. Bit value 0 stands for +1 and 1 for -1. Replica indices are taken
+modulo ``P``.
+
+Carrier rotation
+~~~~~~~~~~~~~~~~
+
+An NCO phase ``theta`` is a 32-bit unsigned fraction of a cycle, a frequency word ``F`` a
+32-bit signed step a sample (``F * 1.625 MHz / 2^32``). The rotation index is
+``theta[31:28]``. The table gives ``C = round(7 cos(2 pi i / 16))`` and
+``S = round(7 sin(2 pi i / 16))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - C
+     - 7
+     - 6
+     - 5
+     - 3
+     - 0
+     - -3
+     - -5
+     - -6
+     - -7
+     - -6
+     - -5
+     - -3
+     - 0
+     - 3
+     - 5
+     - 6
+   * - S
+     - 0
+     - 3
+     - 5
+     - 6
+     - 7
+     - 6
+     - 5
+     - 3
+     - 0
+     - -3
+     - -5
+     - -6
+     - -7
+     - -6
+     - -5
+     - -3
+
+A sample ``(I, Q)`` is multiplied by ``exp(-j theta)``:
+
+``rI = (I C + Q S + 4) >>> 3``, ``rQ = (Q C - I S + 4) >>> 3``
+
+Both lie in -10 to 10 and are held as 5-bit values.
+
+Correlation and partials
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a pass the NCO starts at ``theta = 0`` on snapshot sample 0 and advances by the
+slice's frequency word every sample, so sample ``t`` uses ``theta = t F`` modulo 2^32.
+For the hypothesis of replica start ``r``, partial ``j`` (0 to 15) is
+
+``X_j = sum((rI[t] + j rQ[t]) * c[(r + t) mod P], t = jL .. jL + L - 1)``
+
+with ``c`` the replica as +1 and -1. Both parts fit 16 bits (``|X| <= 10,240``) and are
+stored as one 32-bit word, I in bits 31 to 16 and Q in bits 15 to 0.
+
+FFT
+~~~
+
+The 16 partials ``x_j`` of one phase go through a radix-4 by radix-4 FFT. With
+``j = 4a + b`` and bin ``k = k1 + 4 k2`` (``a``, ``b``, ``k1``, ``k2`` in 0 to 3):
+
+1. ``Y[b][k1] = sum(x[4a + b] (-j)^(a k1), a = 0..3)``, exact in 18 bits.
+2. ``Z[b][k1] = round(Y[b][k1] W^(b k1))`` with ``W = exp(-2 pi j / 16)`` held as
+   ``Wr = round(16384 cos)``, ``Wi = round(-16384 sin)`` (16-bit signed, table by
+   exponent 0 to 9), and
+   ``Zr = (Yr Wr - Yi Wi + 8192) >>> 14``, ``Zi = (Yr Wi + Yi Wr + 8192) >>> 14``.
+   ``Z`` fits 19 bits. For exponent 0, ``Z = Y``.
+3. ``X[k1 + 4 k2] = sum(Z[b][k1] (-j)^(b k2), b = 0..3)``, exact in 21 bits.
+
+The bins leave in natural order, 0 to 15. Bin ``k`` stands for the frequency offset
+``k' / (16 L)`` cycles a sample, with ``k' = k`` for ``k < 8`` and ``k - 16`` otherwise.
+
+Power and accumulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pw = Xr^2 + Xi^2`` (42-bit unsigned), ``v = min(pw >> POWER_SHIFT, 65535)``. The first
+dwell of a search writes ``v``. Later dwells write ``min(old + v, 65535)``. Any clipping
+in either step sets the sticky status bit ``SATURATED``.
+
+Accumulation memory ``u_acc[m]`` (``m`` 0 to 3) holds bins ``4m`` to ``4m + 3`` of one
+hypothesis in one 64-bit word at address ``{slice, h}`` (``h`` the hypothesis, 0 to 255),
+bin ``4m + l`` in bits ``16 l + 15`` down to ``16 l``.
+
+Search
+------
+
+Settings
+~~~~~~~~
+
+A start latches ``L``, ``P``, the phase offset ``O``, the slice frequency words
+``F0`` and ``F1``, the dwell count ``D``, ``POWER_SHIFT``, ``CODE_AID`` and the capture
+timing, and computes
+the bin step ``B = floor(2^28 / L)``. A start is refused (interrupt ``START_REJECTED``)
+while a search or the memory BIST runs, or when ``L``, ``P``, ``O`` or ``D`` is out of
+range: ``L`` outside 104 to 1,024, ``P`` outside 256 to 8,192, ``O >= P`` or ``D = 0``.
+The low three bits of ``L`` and the low five of ``P`` are ignored.
+
+Hypotheses
+~~~~~~~~~~
+
+Hypothesis ``h`` (0 to 255) is the replica phase ``p = (O + h) mod P``. With
+``G = ceil(256 / N)`` groups, a dwell runs ``2 G`` passes, ``q = 0 .. 2G - 1``: slice
+``q div G`` (slice 0 first) and group ``g = q mod G``, which covers hypotheses ``g N`` to
+``g N + N - 1``. Hypotheses of 256 and above are computed and dropped.
+
+Dwells
+~~~~~~
+
+Dwell ``d`` (1 to ``D``) captures a fresh snapshot and latches the count of its first
+sample as ``C_d``. The count always comes from the FIFO entry that is stored, never
+from the live counter itself. Dwell 1 is requested by the start, and dwell ``d + 1``
+when the last pass of dwell ``d`` has read the snapshot, so its capture overlaps the
+last FFT and accumulation.
+
+* Untimed (``CAPTURE_MODE.TIMED`` = 0): the capture starts at the first sample that
+  leaves ``sample_fifo`` after the request. Entries that were already in the FIFO when
+  the request came are discarded first.
+* Timed: dwell 1 starts at the sample whose count is ``CAPTURE_AT`` and dwell ``d + 1``
+  at ``C_d + DWELL_SPACING``. If the first sample seen after the request is already
+  past that count (signed 32-bit comparison), the search ends as aborted with the
+  interrupt ``CAPTURE_LATE``. Timed captures make every dwell repeatable, which the
+  bench and the reference model rely on.
+
+A front-end reset during a capture discards it. Untimed, the capture restarts with the
+first sample after the reset and latches a new ``C_d``. Timed, the search ends with
+``CAPTURE_LATE``, because its count has passed.
+
+Every pass of dwell ``d`` uses, for slice ``s`` with frequency word ``F_s``, the shift
+
+``E = (C_d - C_1) mod 2^32``
+
+``delta = (E F_s CODE_AID + 2^55) >>> 56``
+
+``Sh = (E + delta) mod P``
+
+so that a cell of the accumulation memory holds the same hypothesis in every dwell,
+including the code Doppler of the slice (``CODE_AID`` is the ratio of the sample rate to
+the carrier, times 2^24). For dwell 1 the shift is 0. Phase ``k`` of group ``g`` uses the
+replica start ``r = (O + g N + k + Sh) mod P``.
+
+The shifts are computed during the capture.
+
+Pass timing
+~~~~~~~~~~~
+
+A pass streams the snapshot four samples a cycle. Each phase accumulates ``L`` samples
+into one partial. At every partial boundary the accumulators load the shadow chain and
+restart, and the chain writes one word a cycle into the half ``q mod 2`` of
+``partial_store`` at address ``{j, k}``. Draining needs ``N`` cycles, so the array waits
+when ``L / 4 < N``. While pass ``q`` runs, ``fft16`` reads pass ``q - 1`` from the other
+half, phase by phase, 16 reads a phase, which takes ``16 N`` cycles.
+
+A pass therefore takes ``max(4L, 16N)`` cycles. Passes of one dwell follow each other
+without a gap, and the dwell adds at most 64 cycles of fill and the last FFT and
+accumulation (``16 N + 32`` cycles). At ``L = 1024`` and ``N = 32`` a dwell takes
+65,536 cycles of passes and about 66,150 in all, from the end of its capture to the last
+write.
+
+Accumulation and the sorted list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``power_accum`` collects the four bins of one word, reads the word, adds and writes it
+back. A bin reaches its write within eight cycles of leaving the FFT, and two writes to
+one word are never in flight together. During the last dwell every final value also
+enters ``peak_sort`` in write order: pass, then phase ``k``, then bin. The list holds the
+eight largest values with their slice, bin and hypothesis, sorted from the largest. A
+new value enters only if it is strictly larger than an entry, so ties keep the earlier
+hypothesis. Empty entries take any value.
+
+The new list is built aside. When the last write of the last dwell is done, the list,
+``C_1`` and the settings latched at the start (``L``, ``P``, ``O``, ``F0``, ``F1``,
+``B``) replace the old list and its settings together, ``LIST_VALID`` is set and the
+interrupt ``SEARCH_DONE`` is raised. Until then the old list stays readable and
+seedable. An abort (host or BIST) keeps the old list.
+
+Tracking
+--------
+
+Seeding
+~~~~~~~
+
+The host seeds channel ``c`` from list entry ``e`` with a start count ``Ns``. The seed
+uses the settings kept with the list and the current ``TRACK_L``, ``CODE_AID``,
+``FLL_SHIFT``, ``DLL_SHIFT`` and ``LOCK_THRESH``:
+
+* ``F = F_slice + k' B`` (32-bit modular), with ``k'`` the signed bin of the entry.
+* ``p = (O + h) mod P``, ``E = (Ns - C_1) mod 2^32``,
+  ``delta = (E F CODE_AID + 2^55) >>> 56``, code index ``i = (p + E + delta) mod P``,
+  code fraction 2^31. A search peak at index ``i`` places the code anywhere from
+  ``i`` to ``i + 1``, so the channel starts in the middle of that sample.
+* Rate adjustment ``a = (F CODE_AID) >>> 24`` (32-bit, in 2^-32 samples a sample).
+* Carrier phase 0, integration length ``Lt = TRACK_L``, miss count 0 (in lock).
+
+The channel then waits for the sample whose count is ``Ns`` and integrates from it. If
+the first sample it sees after the seed has a count past ``Ns`` (signed 32-bit
+comparison), the seed is late: the channel stays stopped and raises ``SEED_LATE``.
+
+Per sample
+~~~~~~~~~~
+
+For each sample with the channel running, in this order:
+
+1. Rotate by ``theta`` (table above) to ``(rI, rQ)``.
+2. Early uses replica bit ``i + 1``, prompt ``i``, late ``i - 1``, each modulo ``P``.
+   Each adds ``(rI, rQ) * c`` into its 16-bit I and Q accumulators.
+3. ``theta = theta + F``. The fraction and index advance:
+   ``u = frac + a`` as a 33-bit signed sum, ``frac = u mod 2^32``,
+   ``i = (i + 1 + floor(u / 2^32)) mod P``.
+
+After ``Lt`` samples the channel dumps its six accumulators and restarts them with the
+next sample.
+
+Loop update
+~~~~~~~~~~~
+
+For a dump whose last sample has count ``M``:
+
+* ``Pp = Ip^2 + Qp^2``, ``Pe``, ``Pl`` alike (32-bit unsigned).
+* FLL, from the second dump after a seed on: ``cross = Ip' Qp - Qp' Ip`` and
+  ``dot = Ip' Ip + Qp' Qp`` with the previous prompt ``(Ip', Qp')``;
+  ``F = F + ((dot >= 0 ? cross : -cross) >>> FLL_SHIFT)``.
+* DLL: ``a = ((F CODE_AID) >>> 24) + ((Pe - Pl) >>> DLL_SHIFT)`` with the new ``F``.
+* Lock: the miss count is cleared when ``Pp >= LOCK_THRESH`` and otherwise counts up to
+  4. The channel is in lock while the count is below 4. The step from 3 to 4 raises
+  ``CH_LOST_LOCK`` for the channel.
+
+The new ``F`` and ``a`` are used from step 3 of the sample with count ``M + 4`` on.
+Samples ``M + 1`` to ``M + 3`` still advance with the old values. A channel out of lock
+keeps running and dumping. Its miss count stays at 4 until a dump reaches
+``LOCK_THRESH``, which clears it without an interrupt. The results of
+the dump (the registers of the interface specification) are published together, with
+the dump counter, before that sample. ``track_loop`` serves the four channels in turn and
+needs at most 40 cycles a channel, so four dumps on one sample finish within three
+sample periods at any ``clk`` of at least 60 cycles a sample.
+
+Replica words
+~~~~~~~~~~~~~
+
+A channel keeps the replica words that hold bits ``i - 1`` to ``i + 1`` and the next
+word, and fetches one word from ``code_store`` about every 32 samples. The search stream
+reads one word in eight cycles and has priority, then the host, then the channels in
+turn, so a channel waits at most 16 cycles for its word.
+
+Host, test and reset
+--------------------
+
+Always-on set and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI synchronizers and frame logic, ``regfile``, the interrupt logic, the gate
+enables, the BIST start synchronizer and detector, the live count with the decimation
+phase and the pad registers, and the TAP stay clocked in idle. Every other unit has one
+``clock_gate`` at its root, which the always-on set opens on demand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - front end (decimators, AGC, FIFO write side)
+     - a search, a channel armed or running, or ``FE_CTRL.ON``
+   * - search units (snapshot, rotator, correlators, partials, FFT, power, sort,
+       search control datapath)
+     - a search runs or the BIST runs
+   * - ``code_store`` and ``sample_fifo`` read side
+     - a search, a channel, a host code access or the BIST
+   * - channel ``c``
+     - channel ``c`` armed or running
+   * - ``track_loop``
+     - any channel running
+   * - ``mbist``
+     - the BIST runs
+
+Synthesis infers gates on the registers below these. In idle every macro has
+``A_MEN`` low.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through one ``reset_sync`` (two
+flops) in each of ``clk`` and ``sample_clk``. It clears every flop of both domains, the
+live count included. The TAP keeps its state. The minimum low time of ``rst_n`` is
+100 ns: assertion acts without a clock, and 100 ns covers the pad and the reset tree
+with margin and two ``sample_clk`` periods, so that every synchronizer of
+``sample_clk`` has seen the reset before it is released.
+
+``trst_n`` is asserted asynchronously and clears the TAP and its ``tck``-side BIST
+handshake and results. Five ``tck`` periods with ``tms`` high do the same as required
+by IEEE 1149.1. The board asserts ``trst_n`` at power-up. Its minimum low time is one
+``tck`` period (100 ns).
+
+The front-end reset is requested by the host (``CTRL.FE_RESET``). The ``clk`` side holds
+the request until the ``sample_clk`` side acknowledges that it has held the decimators,
+the AGC and the FIFO write side in reset for four ``sample_clk`` cycles. The FIFO read
+side is held in reset for the same time. The live count keeps running. Every channel is
+marked out of lock (``CH_LOST_LOCK``) and a capture in progress restarts.
+``STATUS.FE_RESET_BUSY`` reads 1 until the handshake ends.
+
+No port accepts a transfer while the logic behind it is in reset: SPI frames are
+ignored while ``rst_n`` is low and until ``spi_cs_n`` has been high after the release;
+``spi_miso`` and ``irq`` are 0 in reset; ``tdo`` is disabled while ``trst_n`` is low;
+``trx_agc`` holds 16 while the front end is in reset.
+
+Memory BIST
+~~~~~~~~~~~
+
+The TAP's ``MBIST`` register starts a March C- run on every macro (0 and 1
+backgrounds): up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. The engine
+marches at most two 512x64 macros at once, together with the small ones, in four phases:
+``u_snap0``, ``u_snap1``, ``u_code``, ``u_part0``, ``u_part1``; then ``u_snap2``,
+``u_snap3``; then ``u_acc0``, ``u_acc1``; then ``u_acc2``, ``u_acc3``. Each macro has a
+comparator and a sticky fail flag. A run takes about 21,000 cycles.
+
+The start crosses from ``tck`` to ``clk`` as a four-phase request and acknowledge. The
+``clk`` side detects a request by its rising edge, and its detector takes the
+synchronized request as already seen when it leaves reset, so neither a random TAP
+state nor ``rst_n`` alone starts a march. At each start the ``clk`` side clears its done
+flag and every fail flag. The ``tck`` side clears its done bit and results when it
+issues the start, and accepts a done only after the start was acknowledged and the
+synchronized done was seen low. It latches the results on the rising edge of the
+synchronized done. Only ``trst_n`` and a new start clear them.
+
+The BIST preempts the functional users: the search is aborted (``SEARCH_ABORTED``),
+every channel stops and is marked out of lock, the SPI memory windows answer busy and a
+start or seed is refused. ``A_MEN`` and ``A_BIST_MEN`` are low for one cycle on each
+side of every ``A_BIST_EN`` change. At the end ``STATUS.MEM_LOST`` and the interrupt
+``BIST_DONE`` tell the host that every memory has lost its content.
+
+DFT
+~~~
+
+Full scan in four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, inserted after
+synthesis, with a lockup latch where a chain passes between ``clk`` and ``sample_clk``.
+The TAP is left off the chains and is tested through its own port. No chain ends on the
+first stage of a synchronizer. The RTL carries the scan ports, with ``scan_out`` tied
+low until stitching.
