@@ -1,0 +1,267 @@
+// March C- memory BIST engine with the clk side of the TAP start handshake.
+module mbist (
+  input  logic         clk,            // ungated, always-on part
+  input  logic         march_clk,      // mbist gated clock
+  input  logic         rst_n,
+  input  logic         start_req,      // tck domain
+  output logic         start_ack,
+  output logic         done,
+  output logic [10:0]  fail,           // static while done is high
+  output logic         bist_active,
+  output logic         ev_bist_done,
+  output logic         gate_enable,
+  output logic [10:0]  bist_en,
+  output logic [10:0]  bist_men,
+  output logic         bist_wen,
+  output logic         bist_ren,
+  output logic [8:0]   bist_addr,
+  output logic         bist_data,      // written to every bit of the word
+  input  logic [255:0] snap_dout_flat,
+  input  logic [31:0]  code_dout,
+  input  logic [63:0]  part_dout_flat,
+  input  logic [255:0] acc_dout_flat
+);
+
+  // START DETECTOR
+  // The previous-value flop resets to 1, so a request already high at reset release
+  // is taken as seen and starts nothing.
+  logic request_sync;
+  logic request_seen;
+  logic start;
+  logic march_finished;
+  logic march_busy;
+
+  sync_2ff u_sync_request (.clk(clk), .rst_n(rst_n), .d(start_req), .q(request_sync));
+
+  assign start = request_sync && !request_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b1;
+      start_ack <= 1'b0;
+      bist_active <= 1'b0;
+      done <= 1'b0;
+      ev_bist_done <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+      start_ack <= request_sync;
+      ev_bist_done <= 1'b0;
+      if (start && !bist_active) begin
+        bist_active <= 1'b1;
+        done <= 1'b0;
+      end else if (bist_active && march_finished) begin
+        bist_active <= 1'b0;
+        done <= 1'b1;
+        ev_bist_done <= 1'b1;
+      end
+    end
+  end
+
+  assign gate_enable = bist_active | march_busy;
+
+  // MARCH SEQUENCER
+  // ENTER and LEAVE last two cycles each, so that no access falls in the cycle before, at or
+  // after any change of the BIST select.
+  typedef enum logic [2:0] {
+    IDLE,
+    ENTER,
+    MARCH,
+    EXIT,
+    LEAVE,
+    DRAIN,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic [1:0] phase;
+  logic [2:0] element;
+  logic [8:0] step;
+  logic operation;
+  logic [1:0] drain_count;
+  logic guard_count;
+  logic last_step;
+  logic last_operation;
+
+  assign last_step = (step == 9'd511);
+  assign last_operation = (element == 3'd0 || element == 3'd5) ? 1'b1 : operation;
+  assign march_finished = (state == FINISH);
+  assign march_busy = (state != IDLE);
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      phase <= 2'd0;
+      element <= 3'd0;
+      step <= 9'd0;
+      operation <= 1'b0;
+      drain_count <= 2'd0;
+      guard_count <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (bist_active) begin
+            state <= ENTER;
+            phase <= 2'd0;
+            guard_count <= 1'b0;
+          end
+        end
+        ENTER: begin
+          guard_count <= 1'b1;
+          if (guard_count) begin
+            state <= MARCH;
+            element <= 3'd0;
+            step <= 9'd0;
+            operation <= 1'b0;
+          end
+        end
+        MARCH: begin
+          if (!last_operation) begin
+            operation <= 1'b1;
+          end else begin
+            operation <= 1'b0;
+            step <= step + 9'd1;
+            if (last_step) begin
+              if (element == 3'd5) begin
+                state <= EXIT;
+              end else begin
+                element <= element + 3'd1;
+              end
+            end
+          end
+        end
+        EXIT: begin
+          state <= LEAVE;
+          guard_count <= 1'b0;
+        end
+        LEAVE: begin
+          guard_count <= 1'b1;
+          if (!guard_count) begin
+            state <= LEAVE;
+          end else if (phase == 2'd3) begin
+            state <= DRAIN;
+            drain_count <= 2'd0;
+          end else begin
+            state <= ENTER;
+            phase <= phase + 2'd1;
+            guard_count <= 1'b0;
+          end
+        end
+        DRAIN: begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == 2'd2) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (!bist_active) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // COMMAND DECODE
+  logic [10:0] phase_macros;
+  logic [8:0] address;
+  logic access_read;
+  logic access_write;
+  logic write_value;
+  logic read_value;
+
+  always_comb begin
+    case (phase)
+      2'd0: phase_macros = 11'b000_0111_0011;
+      2'd1: phase_macros = 11'b000_0000_1100;
+      2'd2: phase_macros = 11'b001_1000_0000;
+      default: phase_macros = 11'b110_0000_0000;
+    endcase
+  end
+
+  assign address = (element == 3'd3 || element == 3'd4) ? ~step : step;
+  assign access_read = (state == MARCH) && (element != 3'd0) && !operation;
+  assign access_write = (state == MARCH) && ((element == 3'd0) || (element != 3'd5 && operation));
+  assign write_value = element[0];
+  assign read_value = (element == 3'd2 || element == 3'd4);
+
+  // COMMAND REGISTERS
+  logic [10:0] access_macros;
+
+  always_comb begin
+    access_macros = phase_macros;
+    if (address[8]) begin
+      access_macros[4] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 11'd0;
+      bist_men <= 11'd0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+      bist_addr <= 9'd0;
+      bist_data <= 1'b0;
+    end else begin
+      bist_en <= (state == ENTER || state == MARCH || state == EXIT) ? phase_macros : 11'd0;
+      bist_men <= (access_read || access_write) ? access_macros : 11'd0;
+      bist_wen <= access_write;
+      bist_ren <= access_read;
+      bist_addr <= address;
+      bist_data <= write_value;
+    end
+  end
+
+  // COMPARE PIPELINE
+  logic [10:0] compare_enable [2];
+  logic expected [2];
+  logic read_expected;
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_enable[0] <= 11'd0;
+      compare_enable[1] <= 11'd0;
+      expected[0] <= 1'b0;
+      expected[1] <= 1'b0;
+    end else begin
+      compare_enable[0] <= bist_ren ? bist_men : 11'd0;
+      compare_enable[1] <= compare_enable[0];
+      expected[0] <= read_expected;
+      expected[1] <= expected[0];
+    end
+  end
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_expected <= 1'b0;
+    end else begin
+      read_expected <= read_value;
+    end
+  end
+
+  // COMPARATORS
+  logic [10:0] mismatch;
+
+  for (genvar m = 0; m < 4; m++) begin : g_snap_compare
+    assign mismatch[m] = snap_dout_flat[64*m +: 64] != {64{expected[1]}};
+    assign mismatch[m + 7] = acc_dout_flat[64*m +: 64] != {64{expected[1]}};
+  end
+
+  assign mismatch[4] = code_dout != {32{expected[1]}};
+  assign mismatch[5] = part_dout_flat[31:0] != {32{expected[1]}};
+  assign mismatch[6] = part_dout_flat[63:32] != {32{expected[1]}};
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 11'd0;
+    end else if (state == IDLE && bist_active) begin
+      fail <= 11'd0;
+    end else begin
+      fail <= fail | (compare_enable[1] & mismatch);
+    end
+  end
+
+endmodule

@@ -1,0 +1,11 @@
+`verilator_config
+
+// kit models are linted by their maker
+lint_off -file "*/ihp-sg13g2/libs.ref/*"
+
+// pad supplies are joined by the power ring, not in the netlist
+lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'iovdd'"
+lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'iovss'"
+lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'vdd'"
+lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'vss'"
+lint_off -rule DECLFILENAME -file "*tests/models/*"
