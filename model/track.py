@@ -6,7 +6,7 @@ from search import signed_bin
 LOCK_MISSES = 4
 UPDATE_LATENCY = 4  # new F and a act from count M + 4
 
-SEED_FRACTION = 0
+SEED_FRACTION = 1 << 31  # middle of the sample
 
 
 @dataclass
