@@ -326,8 +326,8 @@ when the last pass of dwell ``d`` has read the snapshot, so its capture overlaps
 last FFT and accumulation.
 
 * Untimed (``CAPTURE_MODE.TIMED`` = 0): the capture starts at the first sample that
-  leaves ``sample_fifo`` after the request. Entries that were already in the FIFO when
-  the request came are discarded first.
+  leaves ``sample_fifo`` after the request. The FIFO drains whenever it holds an entry,
+  so that sample is at most one sample period old.
 * Timed: dwell 1 starts at the sample whose count is ``CAPTURE_AT`` and dwell ``d + 1``
   at ``C_d + DWELL_SPACING``. If the first sample seen after the request is already
   past that count (signed 32-bit comparison), the search ends as aborted with the
@@ -363,7 +363,8 @@ restart, and the chain writes one word a cycle into the half ``q mod 2`` of
 when ``L / 4 < N``. While pass ``q`` runs, ``fft16`` reads pass ``q - 1`` from the other
 half, phase by phase, 16 reads a phase, which takes ``16 N`` cycles.
 
-A pass therefore takes ``max(4L, 16N)`` cycles. Passes of one dwell follow each other
+A pass therefore takes ``max(4L, 16N + 32)`` cycles, the 32 being the FFT's and the
+accumulation's pipeline, which one job must leave before the next starts. Passes of one dwell follow each other
 without a gap, and the dwell adds at most 64 cycles of fill and the last FFT and
 accumulation (``16 N + 32`` cycles). At ``L = 1024`` and ``N = 32`` a dwell takes
 65,536 cycles of passes and about 66,150 in all, from the end of its capture to the last
