@@ -1,6 +1,6 @@
 // Core of Bowsprit-ACQ: units, memories, clock gates and resets.
 module bowsprit_core #(
-  parameter int NUM_PHASES = 32
+  parameter int NUM_PHASES = 24
 ) (
   input  logic       clk,
   input  logic       rst_n,

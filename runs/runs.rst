@@ -1,0 +1,27 @@
+Runs
+====
+
+One row a run that decided something. WNS, TNS and hold are at the slow corner in func
+unless the row says otherwise. Records of the runs are the other files of this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+   * - first-synthesis (N = 24)
+     - 88448f3
+     - synthesis
+     - -0.02 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1.03
