@@ -43,7 +43,10 @@ set_input_delay 0 -clock tck [get_ports trst_n]
 # CLOCK GATING
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -max_bits 16
 
-synthesize -effort medium
+# The inner stages and the hints guide the equivalence check of this run's
+# netlist; they leave the netlist as it is.
+synthesize -effort medium -stages $out/stages
+write_hints $out/hints
 
 # RESULTS
 write_netlist -flat -paths $out/$::env(DESIGN_TOP).v

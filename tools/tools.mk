@@ -7,3 +7,14 @@ THREADS ?= 6
 SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 PNR_RUN   = $(PNR) -threads $(THREADS) -no_splash -exit
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version
+
+# EQUIVALENCE
+# The netlist after scan is compared in functional mode: the scan enable is
+# held low and the scan outputs are tied low in a copy, as in the RTL.
+EQUIV_RUN           = tools/equiv.sh
+EQUIV_CLOCKS        = clk sample_clk tck
+EQUIV_CONSTANTS     = scan_en=0
+EQUIV_TIED_PORTS    = scan_out
+EQUIV_DROPPED_CELLS = bondpad_70x70 sg13g2_Corner $(IO_FILLERS)
+EQUIV_WALL_S        = 1200
+export EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_TIED_PORTS EQUIV_DROPPED_CELLS EQUIV_WALL_S
