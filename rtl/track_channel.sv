@@ -238,9 +238,14 @@ module track_channel (
 
   // replica bits i + 1, i and i - 1 for the early, prompt and late steps of the ring
   logic [33:0] code_window;
+  logic [63:0] code_window_wide;
   logic [5:0]  code_position;
 
   assign code_window = {word_next[0], word_curr, prev_bit};
+
+  // Outside the ring steps the position can wrap below zero; the padding keeps
+  // that unused read defined.
+  assign code_window_wide = {30'd0, code_window};
   assign code_position = {1'b0, index[4:0]} + 6'd2 - {4'd0, ring_step[2:1]};
 
   // CODE INDEX STEP
@@ -268,7 +273,7 @@ module track_channel (
 
   assign ring_value = ring_step[0] ? s2_rq : s2_ri;
 
-  assign ring_negate = code_window[code_position];
+  assign ring_negate = code_window_wide[code_position];
   assign ring_last = ring_busy & (ring_step == 3'd5);
 
   // replica bit 1 stands for -1
