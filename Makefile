@@ -1,0 +1,214 @@
+DESIGN_TOP = bowsprit
+BUILD      = build/flow
+SYNTH_DIR  = $(BUILD)/synth
+STAGE_DIR  = $(BUILD)/stages
+PYTHON    ?= python3
+
+include flow/settings.mk
+include tools/tools.mk
+
+# Sources in the order of the RTL's own file list, top first.
+CORE_FILES ?= $(filter-out rtl/bowsprit.sv,$(shell sed -e 's/\#.*//' rtl/files.f))
+RTL_FILES = rtl/bowsprit.sv $(CORE_FILES)
+
+FLOW_SETTINGS = DESIGN_TOP THREADS SYNTH_DIR STAGE_DIR RTL_FILES \
+  TECH_LEF CELL_LEF PAD_LEF MACRO_LEF MACRO_NAMES SLOW_LIBS FAST_LIBS RC_SETUP \
+  DONT_USE_CELLS CLOCK_GATE_CELL TIE_HIGH_CELL TIE_LOW_CELL \
+  CORE_UTILIZATION CELL_AREA_GROWTH SITE PAD_RING_GAP IO_BONDPAD_SIZE IO_SEALRING_SPACE \
+  PADS_NORTH PADS_WEST PADS_EAST PADS_SOUTH IO_FILLERS \
+  MACRO_HALO MACRO_PAIR_GAP MACRO_CENTRE_GAP \
+  MACRO_SUPPLY_PINS GRID_STRAP_WIDTH GRID_TM1_PITCH GRID_TM2_PITCH MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_TM1_WIDTH \
+  MACRO_TM1_PITCH SCAN_CHAINS SCAN_EXCLUDE SYNC_FIRST_STAGE LOCKUP_CELL PLACE_DENSITY PLACE_SEED \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FUNC_SDC SYNTH_SDC
+export $(FLOW_SETTINGS)
+FUNC_SDC  = constraints/func.sdc
+SYNTH_SDC = constraints/func.sdc
+
+.PHONY: all synth floorplan place flow-ci early equiv timing capture picture check-floorplan check-floorplan-bad clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# Each step depends on a stamp that holds the checksums of its inputs and the
+# tool versions. A stamp is rewritten only when that content changes, so a
+# fresh checkout with new file dates rebuilds nothing that is still valid.
+FORCE:
+
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); sha256sum $(STAMP_INPUTS_$(notdir $*)); env | grep -E '^($(subst $(space),|,$(strip $(STAMP_SETTINGS_$(notdir $*)))))=' | sort; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $*)"; fi
+
+empty :=
+space := $(empty) $(empty)
+
+# SYNTHESIS
+NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+STAMP_SETTINGS_synth = RTL_FILES TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SLOW_LIBS DONT_USE_CELLS \
+  CLOCK_GATE_CELL TIE_HIGH_CELL TIE_LOW_CELL SYNTH_SDC
+STAMP_INPUTS_synth = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+
+synth: $(NETLIST)
+
+$(NETLIST): $(BUILD)/synth/synth.stamp
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'SEQ-011|FLOW-040' $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES
+# Every stage reads the database of the one before and writes its own.
+STAGES = 1_floorplan 2_pads 3_macros 4_grid 5_scan 6_global 7_stitch 8_detail
+STAGE_COMMON = flow/common.tcl flow/constraints.tcl $(FUNC_SDC) tools/tools.mk
+
+KIT_SETTINGS = TECH_LEF CELL_LEF PAD_LEF MACRO_LEF SLOW_LIBS RC_SETUP FUNC_SDC THREADS
+STAMP_SETTINGS_1_floorplan = $(KIT_SETTINGS) CORE_UTILIZATION CELL_AREA_GROWTH SITE PAD_RING_GAP \
+  IO_BONDPAD_SIZE IO_SEALRING_SPACE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+STAMP_SETTINGS_2_pads      = $(KIT_SETTINGS) PADS_NORTH PADS_WEST PADS_EAST PADS_SOUTH IO_FILLERS \
+  IO_BONDPAD_SIZE IO_SEALRING_SPACE
+STAMP_SETTINGS_3_macros    = $(KIT_SETTINGS) MACRO_HALO MACRO_PAIR_GAP MACRO_CENTRE_GAP
+STAMP_SETTINGS_4_grid      = $(KIT_SETTINGS) MACRO_SUPPLY_PINS GRID_STRAP_WIDTH GRID_TM1_PITCH GRID_TM2_PITCH MACRO_M5_WIDTH MACRO_M5_PITCH \
+  MACRO_TM1_WIDTH MACRO_TM1_PITCH
+STAMP_SETTINGS_5_scan      = $(KIT_SETTINGS) SCAN_EXCLUDE SYNC_FIRST_STAGE
+STAMP_SETTINGS_6_global    = $(KIT_SETTINGS) DONT_USE_CELLS PLACE_DENSITY PLACE_SEED
+STAMP_SETTINGS_7_stitch    = $(KIT_SETTINGS) SCAN_CHAINS SYNC_FIRST_STAGE LOCKUP_CELL
+STAMP_SETTINGS_8_detail    = $(KIT_SETTINGS) DONT_USE_CELLS
+
+PREVIOUS_1_floorplan = $(NETLIST)
+PREVIOUS_2_pads      = $(STAGE_DIR)/1_floorplan.odb
+PREVIOUS_3_macros    = $(STAGE_DIR)/2_pads.odb
+PREVIOUS_4_grid      = $(STAGE_DIR)/3_macros.odb
+PREVIOUS_5_scan      = $(STAGE_DIR)/4_grid.odb
+PREVIOUS_6_global    = $(STAGE_DIR)/5_scan.odb
+PREVIOUS_7_stitch    = $(STAGE_DIR)/6_global.odb
+PREVIOUS_8_detail    = $(STAGE_DIR)/7_stitch.odb
+
+define stage_rule
+STAMP_INPUTS_$(1) = flow/$(2).tcl $(STAGE_COMMON) $(if $(filter scan stitch,$(2)),flow/scan_common.tcl)
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).stamp $(PREVIOUS_$(1))
+	$(PNR_RUN) -log $(STAGE_DIR)/$(1).log flow/$(2).tcl > /dev/null 2>&1 || \
+	  (grep -E 'STAGE FAIL|Error|ERROR' $(STAGE_DIR)/$(1).log | head -20; tail -5 $(STAGE_DIR)/$(1).log; exit 1)
+	@grep -E '^$(2):' $(STAGE_DIR)/$(1).log || true
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(word 2,$(subst _, ,$(stage))))))
+
+# CHECKS AND PICTURE
+check-floorplan: $(STAGE_DIR)/8_detail.odb
+	$(PYTHON) flow/check_floorplan.py $(STAGE_DIR)/8_detail.def
+
+# The checker must fail on the bad case kept under tests.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@! $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_bad/bowsprit.def > $(BUILD)/floorplan_bad.log
+	@grep -E 'orientation|halo|floorplan check' $(BUILD)/floorplan_bad.log
+
+flow-ci: check-floorplan check-floorplan-bad equiv early flow-ci-bad
+
+# BAD CASES
+# Each case runs the stages up to the one that must stop it, in a folder of
+# its own, and passes only if that stage fails with the expected message.
+BAD_DIR = $(BUILD)/bad
+BAD_CASES = unmatched_port missing_output_delay macro_overlap macro_halo unconnected_supply
+.PHONY: flow-ci-bad bad-equiv $(foreach case,$(BAD_CASES),bad-$(case))
+
+BAD_STAGE_unmatched_port         = 1_floorplan
+BAD_SETTINGS_unmatched_port      = FUNC_SDC=tests/cases/flow_bad/unmatched_port.sdc
+BAD_MESSAGE_unmatched_port       = constraint matches nothing: get_ports spi_clock
+BAD_STAGE_missing_output_delay   = 1_floorplan
+BAD_SETTINGS_missing_output_delay = FUNC_SDC=tests/cases/flow_bad/missing_output_delay.sdc
+BAD_MESSAGE_missing_output_delay = constraints leave gaps
+BAD_STAGE_macro_overlap          = 3_macros
+BAD_SETTINGS_macro_overlap       = MACRO_PAIR_GAP=-400
+BAD_MESSAGE_macro_overlap        = Found overlap with other macros
+BAD_STAGE_macro_halo             = 3_macros
+BAD_SETTINGS_macro_halo          = MACRO_PAIR_GAP=40
+BAD_MESSAGE_macro_halo           = um apart
+BAD_STAGE_unconnected_supply     = 4_grid
+BAD_SETTINGS_unconnected_supply  = MACRO_SUPPLY_PINS="VDD! VDD VSS! VSS"
+BAD_MESSAGE_unconnected_supply   = supply pins are on no net
+
+define bad_case
+bad-$(1): $(NETLIST)
+	@rm -rf $(BAD_DIR)/$(1)
+	@mkdir -p $(BAD_DIR)/$(1)
+	@if $(MAKE) --no-print-directory STAGE_DIR=$(BAD_DIR)/$(1) $(BAD_SETTINGS_$(1)) \
+	    $(BAD_DIR)/$(1)/$(BAD_STAGE_$(1)).odb > $(BAD_DIR)/$(1).log 2>&1; then \
+	  echo "bad case $(1): the flow passed"; exit 1; fi
+	@grep -q '$(BAD_MESSAGE_$(1))' $(BAD_DIR)/$(1)/$(BAD_STAGE_$(1)).log || \
+	  { echo "bad case $(1): failed for another reason"; tail -5 $(BAD_DIR)/$(1).log; exit 1; }
+	@echo "bad case $(1): stopped at $(BAD_STAGE_$(1)) ($(BAD_MESSAGE_$(1)))"
+endef
+$(foreach case,$(BAD_CASES),$(eval $(call bad_case,$(case))))
+
+# The equivalence check must fail on a netlist whose gain pads are driven
+# low, which the reset value of the gain word shows at once.
+bad-equiv: $(STAGE_DIR)/8_detail.odb
+	@mkdir -p $(BAD_DIR)
+	@if EQUIV_TIED_PORTS="$(EQUIV_TIED_PORTS) trx_agc" $(EQUIV_RUN) "$$(realpath $(BUILD))/bad/equiv" \
+	    $(STAGE_DIR)/8_detail.v $(SYNTH_DIR)/hints > $(BAD_DIR)/equiv.log 2>&1; then \
+	  echo "bad case equiv: the check passed"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(BAD_DIR)/equiv/run.log || \
+	  { echo "bad case equiv: failed for another reason"; tail -5 $(BAD_DIR)/equiv.log; exit 1; }
+	@echo "bad case equiv: the gain pads driven low are found"
+
+flow-ci-bad: $(foreach case,$(BAD_CASES),bad-$(case)) bad-equiv
+
+# Sign-off's early checks of the constraints on the placed layout.
+early: $(STAGE_DIR)/8_detail.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(STAGE_DIR)/8_detail.def
+
+# EQUIVALENCE
+# The netlist of the last placement stage, scan included, against the RTL.
+# The check needs a path without symbolic links.
+equiv: $(STAGE_DIR)/8_detail.odb
+	@mkdir -p $(BUILD)
+	$(EQUIV_RUN) "$$(realpath $(BUILD))/equiv" $(STAGE_DIR)/8_detail.v $(SYNTH_DIR)/hints
+
+# PLACED TIMING
+# Each mode is timed in a session of its own at the slow corner, on the
+# detailed placement with estimated wires and ideal clocks.
+TIMING_DIR   = $(BUILD)/timing
+TIMING_MODES = func bist shift
+
+timing: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode).rpt)
+	@cat $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode).summary) | tee $(TIMING_DIR)/summary.txt
+
+# A fast run reads the fast libraries in place of the slow ones.
+define timing_run
+	@mkdir -p $(TIMING_DIR)
+	TIMING_MODE=$(1) TIMING_REPORT=$(2) TIMING_STAGE=$(3) TIMING_CLOCKS=$(4) TIMING_CORNER=$(5) \
+	  TIMING_SDC=constraints/$(1).sdc TIMING_DIR=$(TIMING_DIR) $(if $(filter fast,$(5)),SLOW_LIBS="$(FAST_LIBS)") \
+	  $(PNR_RUN) -log $(TIMING_DIR)/$(2).log flow/timing.tcl > /dev/null 2>&1 || \
+	  (grep -E 'STAGE FAIL|Error|ERROR' $(TIMING_DIR)/$(2).log | head -20; tail -5 $(TIMING_DIR)/$(2).log; exit 1)
+	@grep '^timing:' $(TIMING_DIR)/$(2).log | sed 's/^timing: //' > $(TIMING_DIR)/$(2).summary
+endef
+
+TIMING_INPUTS = flow/timing.tcl flow/constraints.tcl flow/common.tcl
+$(TIMING_DIR)/%.rpt: $(STAGE_DIR)/8_detail.odb constraints/%.sdc $(TIMING_INPUTS)
+	$(call timing_run,$*,$*,8_detail,ideal,slow)
+
+# SCAN CAPTURE
+# A project report, not a sign-off mode: clk and sample_clk pulsed on one
+# tester edge, on the first database with clock trees, at both corners.
+capture: $(TIMING_DIR)/capture_slow.rpt $(TIMING_DIR)/capture_fast.rpt
+	@for corner in slow fast; do \
+	  cat $(TIMING_DIR)/capture_$$corner.summary; \
+	  sed -n '/^PATHS BETWEEN CLOCKS/,/^$$/p' $(TIMING_DIR)/capture_$$corner.rpt; \
+	done
+
+$(TIMING_DIR)/capture_%.rpt: $(STAGE_DIR)/9_cts.odb constraints/capture.sdc $(TIMING_INPUTS)
+	$(call timing_run,capture,capture_$*,9_cts,propagated,$*)
+
+PICTURE_PNG ?= $(BUILD)/layout.png
+picture: $(STAGE_DIR)/8_detail.odb
+	PICTURE_DEF=$(STAGE_DIR)/8_detail.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@ls -l $(PICTURE_PNG)
+
+floorplan: $(STAGE_DIR)/4_grid.odb
+place: $(STAGE_DIR)/8_detail.odb
+
+clean:
+	rm -rf $(BUILD)
+
+-include flow/route.mk
