@@ -212,3 +212,60 @@ clean:
 	rm -rf $(BUILD)
 
 -include flow/route.mk
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Sign-off's function checks run from the sources
+# alone; the model check regenerates the committed cases and compares them.
+SIGNOFF_CI_OUT = build/signoff/ci-function
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci signoff-function model-check unit-tests
+
+ci: model-check signoff-function flow-ci own-checks own-checks-bad
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+signoff-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_OUT)
+
+unit-tests:
+	bash tests/unit/host/run.sh
+	bash tests/unit/searchA/run.sh
+	bash tests/unit/searchB/run.sh
+	bash tests/unit/track/run.sh
+
+# OWN CHECKS
+# Scan shift through every chain, a four-state reset run and the share of
+# gated flops; each -bad target passes only when its check fails.
+CHECKS = build/checks
+
+.PHONY: own-checks own-checks-bad check-scan check-xprop check-gating check-scan-bad check-xprop-bad check-gating-bad
+
+own-checks: check-scan check-xprop check-gating
+own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad
+
+check-scan: $(STAGE_DIR)/8_detail.odb
+	$(PYTHON) checks/scan_shift.py $(STAGE_DIR)/8_detail.v
+
+check-xprop: $(NETLIST)
+	$(PYTHON) checks/xprop.py $(NETLIST)
+
+check-gating: $(NETLIST)
+	$(PYTHON) checks/clock_gating.py $(NETLIST)
+
+check-scan-bad: $(STAGE_DIR)/8_detail.odb
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) tests/checks/break_scan_link.py $(STAGE_DIR)/8_detail.v $(STAGE_DIR)/scan_chains.txt $(CHECKS)/bad/scan.v
+	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan.v --chains $(STAGE_DIR)/scan_chains.txt --work $(CHECKS)/scan_shift_bad
+
+check-xprop-bad: $(NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) tests/checks/cut_output_reset.py $(NETLIST) $(CHECKS)/bad/xprop.v
+	! $(PYTHON) checks/xprop.py $(CHECKS)/bad/xprop.v --work $(CHECKS)/xprop_bad
+
+check-gating-bad: $(NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) tests/checks/bypass_clock_gates.py $(NETLIST) $(CHECKS)/bad/gating.v 'u_core.u_gate_search.u_cell'
+	! $(PYTHON) checks/clock_gating.py $(CHECKS)/bad/gating.v --work $(CHECKS)/clock_gating_bad
