@@ -45,7 +45,8 @@ Ports
      - north
      - out
      - ``clk``
-     - SPI data out, changes 3 to 6 ``clk`` cycles after the falling edge of ``spi_sck``
+     - SPI data out, changes 3 to 4 ``clk`` cycles (at most 35 ns) after the falling edge
+       of ``spi_sck``
    * - ``irq``
      - north
      - out
@@ -161,9 +162,16 @@ The status byte is ``1010 0 B S W``: ``B`` the BIST runs, ``S`` a search runs, `
 the window refused this frame (its data then reads as 0 and its writes are dropped).
 
 The SPI inputs are oversampled through ``sync_2ff`` on ``clk``. ``spi_sck`` must stay
-high and low for at least 45 ns each, and ``spi_cs_n`` high for at least 100 ns between
-frames. A frame that started while ``rst_n`` was low, or before ``spi_cs_n`` had been
-seen high after the reset, is ignored until ``spi_cs_n`` rises.
+high and low for at least 45 ns each, ``spi_cs_n`` must fall at least 50 ns before the
+first rising edge of ``spi_sck`` and rise at least 50 ns after its last falling edge,
+and ``spi_cs_n`` stays high for at least 100 ns between frames. With ``spi_sck`` low
+for 50 ns the host samples ``spi_miso`` at least 15 ns after it has changed, pad
+included.
+
+A frame that starts while ``rst_n`` is low, or whose ``spi_cs_n`` falls before the
+third rising edge of ``clk`` after ``rst_n`` rises, is ignored until ``spi_cs_n``
+rises. A frame whose ``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is
+accepted. In between either can happen, because ``spi_cs_n`` is asynchronous.
 
 Spaces
 ~~~~~~

@@ -162,7 +162,9 @@ reset. After an enable or a front-end reset the first three decimated samples ar
 therefore dropped, and the fourth is exact. The reference model starts at ``s[n]``.
 
 The AGC counts, over windows of 1,024 decimated samples, the I and Q values whose
-magnitude is 4 or more (``s <= -4`` or ``s >= 4``), 0 to 2,048 a window. At the end of a
+magnitude is 4 or more (``s <= -4`` or ``s >= 4``), 0 to 2,048 a window. The windows
+count the samples that are pushed into ``sample_fifo`` and start when the AGC is
+enabled and after every front-end reset, from the manual gain. At the end of a
 window the gain word drops by one if the count is above ``AGC_HIGH`` and rises by one
 if it is below ``AGC_LOW``, within 0 to 31. ``trx_agc`` resets to 16 and holds the
 manual value of ``AGC_CTRL`` while the AGC is disabled. The AGC settings are static: the
@@ -331,7 +333,7 @@ last FFT and accumulation.
 * Timed: dwell 1 starts at the sample whose count is ``CAPTURE_AT`` and dwell ``d + 1``
   at ``C_d + DWELL_SPACING``. If the first sample seen after the request is already
   past that count (signed 32-bit comparison), the search ends as aborted with the
-  interrupt ``CAPTURE_LATE``. Timed captures make every dwell repeatable, which the
+  interrupts ``CAPTURE_LATE`` and ``SEARCH_ABORTED``. Timed captures make every dwell repeatable, which the
   bench and the reference model rely on.
 
 A front-end reset during a capture discards it. Untimed, the capture restarts with the
@@ -507,7 +509,8 @@ The front-end reset is requested by the host (``CTRL.FE_RESET``). The ``clk`` si
 the request until the ``sample_clk`` side acknowledges that it has held the decimators,
 the AGC and the FIFO write side in reset for four ``sample_clk`` cycles. The FIFO read
 side is held in reset for the same time. The live count keeps running. Every channel is
-marked out of lock (``CH_LOST_LOCK``) and a capture in progress restarts.
+marked out of lock, ``CH_LOST_LOCK`` is raised for each channel that was in lock, and a
+capture in progress restarts.
 ``STATUS.FE_RESET_BUSY`` reads 1 until the handshake ends.
 
 No port accepts a transfer while the logic behind it is in reset: SPI frames are
@@ -535,7 +538,8 @@ synchronized done was seen low. It latches the results on the rising edge of the
 synchronized done. Only ``trst_n`` and a new start clear them.
 
 The BIST preempts the functional users: the search is aborted (``SEARCH_ABORTED``),
-every channel stops and is marked out of lock, the SPI memory windows answer busy and a
+every channel stops and is marked out of lock (``CH_LOST_LOCK`` for each channel that
+was in lock), the SPI memory windows answer busy and a
 start or seed is refused. ``A_MEN`` and ``A_BIST_MEN`` are low for one cycle on each
 side of every ``A_BIST_EN`` change. At the end ``STATUS.MEM_LOST`` and the interrupt
 ``BIST_DONE`` tell the host that every memory has lost its content.
@@ -548,3 +552,103 @@ synthesis, with a lockup latch where a chain passes between ``clk`` and ``sample
 The TAP is left off the chains and is tested through its own port. No chain ends on the
 first stage of a synchronizer. The RTL carries the scan ports, with ``scan_out`` tied
 low until stitching.
+
+Floorplan
+---------
+
+The core is square and is sized from the synthesized standard-cell area for 52%
+utilization, counting standard cells without fill and the macros. Scan, the clock
+trees and timing repair add to the cells after synthesis, so the flow multiplies the
+synthesized area by 1.25 before it sizes the core, and rounds the side up to whole rows
+and site columns (30.24 um steps). The side is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - From
+   * - synthesized standard cells
+     - 1.033 mm2
+     - synthesis at ``NUM_PHASES = 24``
+   * - macros
+     - 1.410 mm2
+     - eleven macros of the memory table
+   * - placed area at 52%
+     - (1.033 x 1.25 + 1.410) / 0.52 = 5.19 mm2
+     - 
+   * - core side
+     - 2,298.24 um (76 steps)
+     - square root, rounded up
+   * - pad ring on each side
+     - 393.12 um
+     - 60 um to the core, 180 um pad, 70 um bond pad, 70 um seal-ring space, rounded
+   * - die side
+     - 3,084.48 um
+     - core plus two rings
+
+The figures are those of the synthesis run in ``runs/first-synthesis.rst`` and move with
+the netlist until the freeze.
+
+* The eight 512x64 macros stand two to an edge, flush with the core, pins facing inward,
+  in a pinwheel. Each pair is butted into one corner and the two macros of a pair leave
+  120 um in the middle of the edge, where that side's pad signals enter. Snapshot
+  memories take the west (R90) and south (MX) edges and accumulation memories the north
+  (R0) and east (R270) edges.
+* ``u_code`` stands in the south-west interior next to the correlator array. The two
+  ``u_part`` macros sit at the centre, pins toward a 100 um channel shared by the
+  array's shadow chain and the FFT input.
+* Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid has a core ring
+  on TopMetal1 and TopMetal2 fed from the supply pads, Metal1 rails, TopMetal1 straps
+  every 25.2 um and TopMetal2 straps every 50.4 um. The macros' supply bars are Metal4
+  along their short side, so the R0 and MX macros get Metal5 straps across them and the
+  R90 and R270 macros TopMetal1 straps with via stacks, each orientation in its own
+  macro grid.
+
+Pads
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+   * - North
+     - ``clk``, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``
+     - 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+   * - West
+     - ``sample_clk``, ``trx_i[3:0]``, ``trx_q[3:0]``, ``trx_agc[4:0]``
+     - 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+   * - East
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1 VDD, 1 VSS, 1 IOVDD, 1 IOVSS
+   * - South
+     - none
+     - 2 VDD, 2 VSS, 1 IOVDD, 1 IOVSS
+
+Every output drives a 10 pF board load, so every output uses a 16 mA pad (a 4 mA pad
+takes about 10 ns into 10 pF). ``tdo`` uses the tristate 16 mA pad.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with the locked uncertainties.
+
+* Transceiver output: 38.461 - 25 - 1.154 leaves 12.3 ns for the clock from the pad,
+  clock to output, the output pad (about 4.3 ns into 10 pF) and the wire. The port
+  registers therefore sit on an ungated branch of ``sample_clk`` near the west pads and
+  the unit gates hang below that branch. Insertion from the pad is at most 3.5 ns.
+* Transceiver input: the minimum input delay is taken as zero, so the hold check at the
+  pad register sees the whole insertion and the eight inputs get hold buffers.
+* ``tdo``: launched on the falling edge, 50 - 35 - 3 leaves 12 ns for the clock, the
+  flop and the tristate pad.
+* SRAM reads: 8.695 - 0.26 - 6.45 x 1.05 - 0.15 leaves about 1.5 ns for the wire and skew
+  to the wrapper's output flop, so only a wire may follow ``A_DOUT``.
+* SRAM inputs: the macros' input hold is up to 1.4 ns at slow-corner clock slews, so
+  each macro is clocked about 1.1 ns ahead of its logic.
+* Correlators: the four-sample sum and the accumulate finish in one cycle. The rotated
+  samples are registered once for each group of eight phases, and each phase registers
+  its replica signs, so no net drives more than eight loads.
+* FFT and power: every multiply and square is pipelined over two stages.

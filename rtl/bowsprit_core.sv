@@ -887,7 +887,9 @@ module bowsprit_core #(
   // Every request source opens its gate in the cycle it appears.
   assign search_gate_enable = search_busy | capture_busy | job_busy | correlator_busy | bist_active
                             | acc_rd_req | search_start_request | search_start
-                            | search_abort_request | search_abort;
+                            | search_abort_request | search_abort
+                            | ev_search_done | list_publish | ev_search_aborted | ev_capture_late
+                            | ev_capture_done | ev_start_rejected;
   // The FIFO read side also runs whenever an entry waits, so the FIFO never holds old samples.
   assign code_gate_enable = search_busy | search_start_request | search_start | track_active | loop_busy
                           | code_host_req | code_busy | bist_active | fe_reset_active | fifo_pending;

@@ -28,14 +28,22 @@ module frontend (
   logic reset_req_sync;
   logic agc_enable_sync;
   logic [4:0] agc_manual_sync;
+  logic [4:0] agc_manual_crossing;
+  logic [4:0] agc_manual_word;
 
   sync_2ff u_sync_enable (.clk(sample_clk), .rst_n(rst_n), .d(fe_enable), .q(enable_sync));
   sync_2ff u_sync_reset_req (.clk(sample_clk), .rst_n(rst_n), .d(fe_reset_req), .q(reset_req_sync));
   sync_2ff u_sync_agc_enable (.clk(sample_clk), .rst_n(rst_n), .d(agc_enable), .q(agc_enable_sync));
 
+  // Bit 4 crosses inverted, so the synchronizers' reset value of 0 reads as the
+  // reset gain of 16 and no zero gain reaches the pads after a reset.
+  assign agc_manual_crossing = agc_manual ^ 5'b10000;
+
   for (genvar b = 0; b < 5; b++) begin : g_sync_manual
-    sync_2ff u_sync (.clk(sample_clk), .rst_n(rst_n), .d(agc_manual[b]), .q(agc_manual_sync[b]));
+    sync_2ff u_sync (.clk(sample_clk), .rst_n(rst_n), .d(agc_manual_crossing[b]), .q(agc_manual_sync[b]));
   end
+
+  assign agc_manual_word = agc_manual_sync ^ 5'b10000;
 
   // MANUAL GAIN
   // The manual word crosses bit by bit and is taken only after two equal samples. A write
@@ -48,8 +56,8 @@ module frontend (
       manual_previous <= 5'd16;
       manual_stable <= 5'd16;
     end else begin
-      manual_previous <= agc_manual_sync;
-      if (agc_manual_sync == manual_previous) begin
+      manual_previous <= agc_manual_word;
+      if (agc_manual_word == manual_previous) begin
         manual_stable <= manual_previous;
       end
     end

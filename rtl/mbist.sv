@@ -23,10 +23,12 @@ module mbist (
 );
 
   // START DETECTOR
-  // The previous-value flop resets to 1, so a request already high at reset release
-  // is taken as seen and starts nothing.
+  // The previous-value flop holds 1 from reset until the synchronizer has refilled, so a
+  // request already high at reset release is taken as seen and starts nothing.
   logic request_sync;
   logic request_seen;
+  logic [1:0] settle_count;
+  logic settled;
   logic start;
   logic march_finished;
   logic march_busy;
@@ -34,6 +36,15 @@ module mbist (
   sync_2ff u_sync_request (.clk(clk), .rst_n(rst_n), .d(start_req), .q(request_sync));
 
   assign start = request_sync && !request_seen;
+  assign settled = (settle_count == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,7 +54,7 @@ module mbist (
       done <= 1'b0;
       ev_bist_done <= 1'b0;
     end else begin
-      request_seen <= request_sync;
+      request_seen <= request_sync | !settled;
       start_ack <= request_sync;
       ev_bist_done <= 1'b0;
       if (start && !bist_active) begin
