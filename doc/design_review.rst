@@ -32,8 +32,8 @@ Findings on the plan
        to 79 us.
      - serious
      - Each channel latches its own integration length at the seed.
-     - ``test=track`` seeds at one length, runs a search at another and checks that the
-       channels stay in lock.
+     - ``test=short`` seeds four channels at TRACK_L = 512, runs a search at L = 128
+       and checks that they stay in lock and match the model.
    * - DR-3
      - The old workload spent 6% of its time searching, so it measured neither the
        throughput nor full-load power.
@@ -58,23 +58,24 @@ Findings on the plan
      - serious
      - BIST preempts the search and channels, windows answer busy, guard cycles around
        ``A_BIST_EN``, status bit and interrupt for lost memories.
-     - ``test=jtag`` starts BIST during a search with channels tracking.
+     - ``test=jtag`` starts BIST during a search with channels tracking; an assertion in
+       the SRAM wrappers checks the guard cycles at every macro.
    * - DR-7
      - A random TAP state or ``rst_n`` alone can start a march, and a readout during a
        reset can read a false pass.
      - serious
      - Four-phase start handshake with an edge detector that resets to the state seen;
        results in ``tck`` flops cleared only by ``trst_n`` or a new start.
-     - ``test=resets`` (``rst_n`` alone after a BIST, ``rst_n`` during a readout) and
-       ``test=jtag``.
+     - ``test=resets_chip`` (``rst_n`` alone after a BIST, during a readout, swept over
+       the start handshake, TAP left without ``trst_n``) and ``test=jtag``.
    * - DR-8
      - The live count stopped in idle and slipped across a front-end reset, so a seed
        100 us after a search was 162 samples off.
      - serious
      - The live count runs on the ungated branch, only ``rst_n`` resets it, and a
        front-end reset marks every channel out of lock.
-     - ``test=track`` (seed after an idle gap) and ``test=resets`` (front-end reset
-       while tracking).
+     - ``test=track`` and ``test=workload`` (seed after a 100 us idle gap) and
+       ``test=resets_fe`` (front-end reset while tracking).
    * - DR-9
      - A strong peak saturates 16 bits after a few dwells and the tie rule then fills
        the list with one cluster.
@@ -101,7 +102,8 @@ Findings on the plan
        load.
      - serious
      - At most two 512x64 macros march at once.
-     - BIST power against full load by the project's power script (planned).
+     - BIST power against full load by the project's power script (planned with the
+       routed netlist).
    * - DR-14
      - Centred macro pairs leave 21 um where a 40 um halo is needed.
      - serious
@@ -166,22 +168,25 @@ Second review of the plan
      - serious
      - ``L``, ``P``, ``O``, both slice words and the bin step are kept with the list and
        replaced only with it.
-     - ``test=track`` (seed after changing the search settings).
+     - ``test=short`` (search 2 changes the offset while the channels track); a seed after
+       a new search is configured is planned.
    * - DR-23
      - A front-end reset during a capture leaves a spliced snapshot.
      - serious
      - The capture is discarded and restarted, or the timed search ends as late.
-     - ``test=resets`` (front-end reset during a capture).
+     - ``test=resets_fe`` (front-end reset during a timed and an untimed capture).
    * - DR-24
      - A repeated BIST can show the previous run's pass on its first poll.
      - serious
      - Each start clears done and the results on both sides, and the ``tck`` side
        accepts done only after the acknowledge and a low done.
-     - ``test=jtag`` (a second march).
+     - ``test=jtag`` (a second march must not show the first's result early).
    * - DR-25
      - In scan capture, ``sample_clk`` and ``clk`` flops exchange data with no hold
        check.
      - minor
      - Patterns pulse one of the two clocks in each capture cycle, as the
        specification's clock section requires.
-     - Integration rule only; no bench run.
+     - ``make capture`` times the two clocks as one pair with ``scan_en`` low: no path
+       misses hold after the clock tree (+0.21 ns at the fast corner). The rule stays
+       until the routed layout is checked the same way.

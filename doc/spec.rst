@@ -163,8 +163,9 @@ therefore dropped, and the fourth is exact. The reference model starts at ``s[n]
 
 The AGC counts, over windows of 1,024 decimated samples, the I and Q values whose
 magnitude is 4 or more (``s <= -4`` or ``s >= 4``), 0 to 2,048 a window. The windows
-count the samples that are pushed into ``sample_fifo`` and start when the AGC is
-enabled and after every front-end reset, from the manual gain. At the end of a
+count the samples that are pushed into ``sample_fifo``. They start when the AGC is
+enabled, from the manual gain, and after every front-end reset, from the reset gain
+of 16. At the end of a
 window the gain word drops by one if the count is above ``AGC_HIGH`` and rises by one
 if it is below ``AGC_LOW``, within 0 to 31. ``trx_agc`` resets to 16 and holds the
 manual value of ``AGC_CTRL`` while the AGC is disabled. The AGC settings are static: the

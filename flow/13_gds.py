@@ -1,0 +1,191 @@
+import os
+import sys
+import time
+
+import pya
+
+# The DEF to read and the GDS to write come as -rd def_path=... -rd output=...
+for name in ("def_path", "output"):
+    if name not in globals():
+        sys.exit(f"gds: -rd {name}=... is missing")
+started = time.time()
+tech_lef = os.environ["TECH_LEF"]
+lef_files = [tech_lef] + os.environ["CELL_LEF"].split() + os.environ["PAD_LEF"].split() + os.environ["MACRO_LEF"].split()
+cell_gds = os.environ["CELL_GDS"].split()
+
+
+def layer_of(layout, number, datatype):
+    return layout.layer(pya.LayerInfo(number, datatype))
+
+
+# MERGE
+# Cells, pads and macros take their drawn views, wires and vias come from the
+# DEF through the kit's layer map.
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.map_file = os.environ["GDS_LAYER_MAP"]
+config.macro_layout_files = cell_gds
+config.macro_resolution_mode = 2
+config.dbu = 0.001
+config.produce_cell_outlines = False
+config.produce_placement_blockages = False
+config.produce_regions = False
+
+layout = pya.Layout()
+layout.read(def_path, options)
+top = layout.top_cell()
+if top.name != os.environ["DESIGN_TOP"]:
+    sys.exit(f"gds: top cell is {top.name}, not {os.environ['DESIGN_TOP']}")
+
+# Every placed master must have a drawn view, apart from the memory kit's
+# empty bit-cell wrappers.
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT")
+         and not cell.name.startswith("VIA_") and cell.cell_index() != top.cell_index()]
+if empty:
+    sys.exit(f"gds: {len(empty)} cells without layout, such as {empty[:5]}")
+print(f"gds: merged {top.name}, {sum(1 for _ in top.each_inst())} instances, {time.time() - started:.0f} s")
+
+# The die is the DEF's own area, whatever the shapes reach.
+with open(def_path) as text:
+    for line in text:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            def_units = float(line.split()[3])
+        if line.startswith("DIEAREA"):
+            numbers = [float(word) / def_units for word in line.replace("(", " ").replace(")", " ").split()[1:5]]
+            break
+die = pya.DBox(*numbers)
+
+# SEAL RING
+# The kit's seal ring cell is drawn at the die's edge and its shapes are
+# copied into the top cell, so that the GDS holds no cell beyond the layout's.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    sys.exit("gds: the kit's device library is not loaded (run with the kit's technology)")
+declaration = library.layout().pcell_declaration("sealring")
+edge_default = [parameter.default for parameter in declaration.get_parameters() if parameter.name == "edgeBox"][0]
+edge = float(str(edge_default).rstrip("um"))
+ring = layout.add_pcell_variant(library, declaration.id(),
+                                {"w": f"{die.width() - 2 * edge}u", "l": f"{die.height() - 2 * edge}u"})
+instance = top.insert(pya.CellInstArray(ring, pya.Trans(pya.Point(int(die.left / layout.dbu), int(die.bottom / layout.dbu)))))
+instance.flatten()
+layout.cleanup()
+print(f"gds: seal ring {die.width():.2f} x {die.height():.2f} um, edge {edge} um, {time.time() - started:.0f} s")
+
+
+# FILL
+# Squares on a fixed grid, each kept whole inside the free area of its layer,
+# worked out in tiles to keep the shape counts small. Device fill stays
+# outside every cell outline, because no device layer may cover a cell. The
+# shapes go straight into the top cell.
+def micron(value):
+    return int(round(value / layout.dbu))
+
+
+def grid_of(area, box, size_x, size_y, pitch_x, pitch_y):
+    squares = pya.Region()
+    step_x = micron(pitch_x)
+    step_y = micron(pitch_y)
+    width = micron(size_x)
+    height = micron(size_y)
+    x = box.left - box.left % step_x
+    while x + width <= box.right:
+        y = box.bottom - box.bottom % step_y
+        while y + height <= box.top:
+            squares.insert(pya.Box(x, y, x + width, y + height))
+            y += step_y
+        x += step_x
+    return squares.inside(area)
+
+
+seal = pya.Region(top.begin_shapes_rec(layer_of(layout, 39, 0)))
+frame = seal.holes().sized(-micron(10.0))
+
+# Bond pads keep all fill out, and macros all fill below Metal5, where their
+# obstructions end. The pad ring's cells take metal fill between their own
+# shapes, as they have no Metal2 and open space on the other layers.
+blocks = pya.Region()
+bond_pads = pya.Region()
+outlines = pya.Region()
+block_cells = set()
+ring_cells = set()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        continue
+    outlines.insert(instance.bbox())
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+        ring_cells.add(instance.cell.cell_index())
+    elif not name.startswith("sg13g2_"):
+        blocks.insert(instance.bbox())
+        block_cells.add(instance.cell.cell_index())
+        if name.startswith("bondpad"):
+            bond_pads.insert(instance.bbox())
+outlines.merge()
+blocks.merge()
+bond_pads.merge()
+standard_cells = {cell.cell_index() for cell in layout.each_cell()
+                  if cell.name.startswith("sg13g2_") and cell.cell_index() not in block_cells | ring_cells}
+print(f"gds: fill frame {frame.area() * layout.dbu ** 2 / 1e6:.2f} mm2, cell outlines {outlines.area() * layout.dbu ** 2 / 1e6:.2f} mm2, "
+      f"macros and bond pads {blocks.area() * layout.dbu ** 2 / 1e6:.2f} mm2, {time.time() - started:.0f} s")
+
+
+def shapes_near(number, box, skipped):
+    found = pya.Region()
+    for datatype in (0, 2):
+        iterator = pya.RecursiveShapeIterator(layout, top, layer_of(layout, number, datatype), box, True)
+        if skipped:
+            iterator.unselect_cells(list(skipped))
+        found += pya.Region(iterator)
+    return found
+
+
+tile = micron(float(os.environ["FILL_TILE"]))
+frame_box = frame.bbox()
+tiles = [pya.Box(x, y, min(x + tile, frame_box.right), min(y + tile, frame_box.top))
+         for x in range(frame_box.left, frame_box.right, tile) for y in range(frame_box.bottom, frame_box.top, tile)]
+
+# name, layer, keep-out from cells or blocks, area kept clear, and the
+# shapes by width, height, pitches and keep-out from the layer's own shapes.
+# Small squares and strips come nearer the wires, down to the kit's least
+# space, where the routing leaves only narrow gaps.
+metal_squares = [(4.0, 4.0, 5.2, 5.2, 1.0), (2.0, 2.0, 2.8, 2.8, 0.6),
+                 (3.0, 1.0, 3.8, 1.8, 0.5), (1.0, 3.0, 1.8, 3.8, 0.5), (1.0, 1.0, 1.8, 1.8, 0.5)]
+fill_plan = [
+    ("Activ", 1, 1.5, outlines, [(3.4, 3.4, 5.0, 5.0, None)]),
+    ("GatPoly", 5, 1.5, outlines, [(1.4, 1.4, 3.0, 3.0, None)]),
+    ("Metal1", 8, 1.5, outlines, metal_squares),
+    ("Metal2", 10, 2.0, blocks, metal_squares),
+    ("Metal3", 30, 2.0, blocks, metal_squares),
+    ("Metal4", 50, 2.0, blocks, metal_squares),
+    ("Metal5", 67, 2.0, bond_pads, metal_squares),
+    ("TopMetal1", 126, 4.0, bond_pads, [(8.0, 8.0, 11.0, 11.0, 3.5)]),
+    ("TopMetal2", 134, 4.0, bond_pads, [(8.0, 8.0, 11.0, 11.0, 3.5)]),
+]
+for name, number, clearance, kept, squares_by_size in fill_plan:
+    target = top.shapes(layer_of(layout, number, 22))
+    kept_clear = kept.sized(micron(clearance))
+    skipped = block_cells | standard_cells if number == 8 else block_cells
+    area = 0
+    count = 0
+    for box in tiles:
+        base = (frame & pya.Region(box)) - kept_clear
+        if base.is_empty():
+            continue
+        taken = shapes_near(number, box.enlarged(micron(5.0), micron(5.0)), skipped)
+        placed = pya.Region()
+        for size_x, size_y, pitch_x, pitch_y, keep_out in squares_by_size:
+            free = base - placed.sized(micron(pitch_x - size_x))
+            if keep_out is not None:
+                free -= taken.sized(micron(keep_out))
+            squares = grid_of(free, box, size_x, size_y, pitch_x, pitch_y)
+            target.insert(squares)
+            placed += squares
+            area += squares.area()
+            count += squares.count()
+    print(f"gds: {name} fill {count} squares, {area * layout.dbu ** 2 / 1e6:.3f} mm2, {time.time() - started:.0f} s")
+
+layout.write(output)
+print(f"gds: wrote {output}, {time.time() - started:.0f} s")

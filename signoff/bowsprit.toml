@@ -1,0 +1,90 @@
+include = "signoff/bowsprit.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/bowsprit.v"
+def = "build/flow/stages/final.def"
+gds = "build/flow/stages/final.gds"
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# PORTS
+# The board drives every input through a buffer of the kit's drive 4 and loads every output with 10 pF, as the
+# transceiver port does; the requirements give no other board figures.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# In shift the transceiver port keeps its functional budget against the one shift clock.
+[[timing.port]]
+name = "trx_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# Scan ports at 20 MHz: a fifth of the period each side for the tester.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# OUTPUT PADS
+# Each output drives the 10 pF board load of the specification's port budgets, above the
+# pads' own Liberty limits (2.1 to 6.5 pF, 1.2 ns) although their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad",
+        "u_pad_trx_agc_0/pad", "u_pad_trx_agc_1/pad", "u_pad_trx_agc_2/pad", "u_pad_trx_agc_3/pad", "u_pad_trx_agc_4/pad",
+        "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
+reason = "a pad's outside pin carries the board's 10 pF, which the pad's tables cover and its limits do not"
+
+# PLATFORM
+# The pad ring's cells and bond pads join the kit's standard cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+[decks]
+extra_rules = false
