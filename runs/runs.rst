@@ -25,3 +25,21 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 
      - 
      - 1.03
+   * - placed-timing, before (4 mA output pads)
+     - 6454247
+     - detailed placement
+     - -2.996
+     - -11.686
+     - -0.611
+     - 
+     - 
+     - 
+   * - placed-timing
+     - dca7d99
+     - detailed placement
+     - +0.571
+     - 0
+     - -0.559 (before the tree)
+     - 
+     - 
+     - 
