@@ -542,7 +542,9 @@ The BIST preempts the functional users: the search is aborted (``SEARCH_ABORTED`
 every channel stops and is marked out of lock (``CH_LOST_LOCK`` for each channel that
 was in lock), the SPI memory windows answer busy and a
 start or seed is refused. ``A_MEN`` and ``A_BIST_MEN`` are low for one cycle on each
-side of every ``A_BIST_EN`` change. At the end ``STATUS.MEM_LOST`` and the interrupt
+side of every ``A_BIST_EN`` change that the engine makes. An ``rst_n`` during a march
+clears ``A_BIST_EN`` at once, without the guard cycles, and the march's memories are
+lost as at its normal end. At the end ``STATUS.MEM_LOST`` and the interrupt
 ``BIST_DONE`` tell the host that every memory has lost its content.
 
 DFT

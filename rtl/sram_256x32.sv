@@ -42,4 +42,11 @@ module sram_256x32 (
     dout <= macro_dout;
   end
 
+  // BIST SELECT
+  // Neither enable may be high in the cycle before, at or after a change of bist_en.
+  assert property (@(posedge clk) bist_en != $past(bist_en) |-> !(men || bist_men || $past(men) || $past(bist_men)))
+    else $error("%m: an enable is high at or before a change of bist_en");
+  assert property (@(posedge clk) $past(bist_en) != $past(bist_en, 2) |-> !(men || bist_men))
+    else $error("%m: an enable is high after a change of bist_en");
+
 endmodule

@@ -1,0 +1,1993 @@
+// Self-checking top-level testbench of the chip, driving and reading the pads only.
+`timescale 1ns / 1ps
+
+module bowsprit_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] CHIP_ID       = 12'h000;
+  localparam logic [11:0] CTRL          = 12'h001;
+  localparam logic [11:0] STATUS        = 12'h002;
+  localparam logic [11:0] IRQ_STATUS    = 12'h003;
+  localparam logic [11:0] IRQ_MASK      = 12'h004;
+  localparam logic [11:0] FE_CTRL       = 12'h005;
+  localparam logic [11:0] LIVE_COUNT    = 12'h006;
+  localparam logic [11:0] SEARCH_L      = 12'h008;
+  localparam logic [11:0] CODE_PERIOD   = 12'h009;
+  localparam logic [11:0] PHASE_OFFSET  = 12'h00A;
+  localparam logic [11:0] SLICE0_FREQ   = 12'h00B;
+  localparam logic [11:0] DWELLS        = 12'h00D;
+  localparam logic [11:0] POWER_SHIFT   = 12'h00E;
+  localparam logic [11:0] CODE_AID      = 12'h00F;
+  localparam logic [11:0] LIST_C1       = 12'h010;
+  localparam logic [11:0] LIST_SETTINGS = 12'h011;
+  localparam logic [11:0] TRACK_L       = 12'h012;
+  localparam logic [11:0] LOOP_GAINS    = 12'h013;
+  localparam logic [11:0] LOCK_THRESH   = 12'h014;
+  localparam logic [11:0] AGC_CTRL      = 12'h015;
+  localparam logic [11:0] AGC_LIMITS    = 12'h016;
+  localparam logic [11:0] AGC_GAIN      = 12'h017;
+  localparam logic [11:0] CAPTURE_MODE  = 12'h018;
+  localparam logic [11:0] LIST_VALUE    = 12'h020;
+  localparam logic [11:0] LIST_HYP      = 12'h028;
+  localparam logic [11:0] CH_BASE       = 12'h040;
+
+  // CTRL bits
+  localparam logic [31:0] START          = 32'h1;
+  localparam logic [31:0] ABORT          = 32'h2;
+  localparam logic [31:0] FE_RESET       = 32'h4;
+  localparam logic [31:0] MEM_LOST_CLEAR = 32'h8;
+
+  // STATUS bits
+  localparam logic [31:0] SEARCH_BUSY   = 32'h01;
+  localparam logic [31:0] LIST_VALID    = 32'h02;
+  localparam logic [31:0] SATURATED     = 32'h04;
+  localparam logic [31:0] FE_RESET_BUSY = 32'h08;
+  localparam logic [31:0] BIST_ACTIVE   = 32'h10;
+  localparam logic [31:0] MEM_LOST      = 32'h20;
+  localparam logic [31:0] CAPTURING     = 32'h40;
+
+  // IRQ_STATUS bits
+  localparam logic [31:0] SEARCH_DONE         = 32'h00001;
+  localparam logic [31:0] SEARCH_ABORTED      = 32'h00002;
+  localparam logic [31:0] START_REJECTED      = 32'h00004;
+  localparam logic [31:0] CODE_WRITE_REJECTED = 32'h00008;
+  localparam logic [31:0] BIST_DONE           = 32'h00010;
+  localparam logic [31:0] CAPTURE_DONE        = 32'h00020;
+  localparam logic [31:0] CAPTURE_LATE        = 32'h00040;
+  localparam logic [31:0] CH_LOST_LOCK        = 32'h00F00;
+  localparam logic [31:0] SEED_LATE           = 32'h0F000;
+  localparam logic [31:0] SEED_REJECTED       = 32'hF0000;
+  localparam logic [31:0] ALL_EVENTS          = 32'hFFF7F;
+
+  // Channel register offsets
+  localparam int CH_CTRL   = 0;
+  localparam int CH_START  = 1;
+  localparam int CH_STATUS = 2;
+  localparam int CH_DUMPS  = 3;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST  = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B05A001;
+
+  // PADS
+  logic       clk;
+  logic       rst_n;
+  wire        spi_sck;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+  wire        irq;
+  logic       sample_clk;
+  wire  [3:0] trx_i;
+  wire  [3:0] trx_q;
+  wire  [4:0] trx_agc;
+  logic       tck;
+  wire        tms;
+  wire        tdi;
+  wire        tdo;
+  logic       tdo_seen;                // tdo as the jtag host takes it
+  wire        trst_n;
+  logic       test_mode;
+  logic       scan_en;
+  logic [3:0] scan_in;
+  wire  [3:0] scan_out;
+
+  bowsprit dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .spi_sck    (spi_sck),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq        (irq),
+    .sample_clk (sample_clk),
+    .trx_i      (trx_i),
+    .trx_q      (trx_q),
+    .trx_agc    (trx_agc),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  spi_host spi (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .sck   (spi_sck),
+    .cs_n  (spi_cs_n),
+    .mosi  (spi_mosi),
+    .miso  (spi_miso)
+  );
+
+  jtag_host jtag (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo_seen)
+  );
+
+  assign tdo_seen = tdo;
+
+  trx_source source (
+    .sample_clk (sample_clk),
+    .rst_n      (rst_n),
+    .trx_i      (trx_i),
+    .trx_q      (trx_q)
+  );
+
+  // CLOCKS
+  real     clk_period;
+  real     sample_period;
+  real     tck_period;
+  longint  clk_edges;
+  realtime clk_rise_time;
+  realtime sample_rise_time;
+
+  initial begin
+    clk_period = 8.695;
+    sample_period = 38.461;
+    tck_period = 100.0;
+    if ($value$plusargs("period_ns=%f", clk_period))
+      $display("clk period %0.3f ns", clk_period);
+    clk = 1'b0;
+    sample_clk = 1'b0;
+    tck = 1'b0;
+    clk_edges = 0;
+    clk_rise_time = 0.0;
+    sample_rise_time = 0.0;
+  end
+
+  // Each clock starts at its own offset, so the three are asynchronous.
+  initial begin
+    #(1.3);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(7.1);
+    forever begin
+      #(sample_period / 2.0);
+      sample_clk = ~sample_clk;
+    end
+  end
+
+  // tck runs only in the runs that use the TAP; it stops low in the others to save
+  // simulation time, as a board does without a tester.
+  bit tck_running;
+
+  initial begin
+    #(23.0);
+    forever begin
+      if (!tck && !tck_running)
+        wait (tck_running);
+      #(tck_period / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_edges++;
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge sample_clk)
+    sample_rise_time = $realtime;
+
+  // RESULT BOOKKEEPING
+  string   test_name;
+  int      seed;
+  int      errors;
+  realtime watchdog_ns;
+  bit      checks_on;                  // pad checks armed after the first reset
+  bit      verbose;
+  int      capture_count;
+  bit      stim_required;              // the case stimulus must still be playing
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %0.3f ns %s: %s", $realtime, test_name, message);
+    if (errors + spi.errors + jtag.errors > 30) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endtask
+
+  task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected)
+      fail($sformatf("%s: expected %08h, seen %08h", what, expected, seen));
+  endtask
+
+  task automatic expect_bits(input string what, input logic [31:0] seen, input logic [31:0] mask,
+                             input logic [31:0] expected);
+    if ((seen & mask) !== (expected & mask))
+      fail($sformatf("%s: expected %08h under mask %08h, seen %08h", what, expected & mask, mask, seen));
+  endtask
+
+  // PAD CHECKS
+  // irq is registered on clk, and both outputs are 0 while rst_n is low.
+  always @(irq) begin
+    if (checks_on && rst_n && $realtime != clk_rise_time)
+      fail("irq changed away from a rising edge of clk");
+  end
+
+  always @(negedge rst_n) begin
+    #1ps;
+    if (checks_on && irq !== 1'b0)
+      fail("irq not 0 in reset");
+  end
+
+  logic [4:0] agc_expected;            // manual gain while the AGC is disabled
+  int         agc_violations;
+  bit         agc_enabled;
+  bit         fe_resetting;
+
+  always @(trx_agc) begin
+    if (checks_on && rst_n && $realtime != sample_rise_time)
+      fail("trx_agc changed away from a rising edge of sample_clk");
+    if (checks_on && rst_n && !agc_enabled && trx_agc !== agc_expected && !(fe_resetting && trx_agc === 5'd16)) begin
+      agc_violations++;
+      if (agc_violations == 1)
+        fail($sformatf("trx_agc %0d while the AGC is disabled with manual gain %0d (later cases counted at the end)",
+                       trx_agc, agc_expected));
+    end
+    if (checks_on && rst_n && agc_enabled && !fe_resetting)
+      agc_step_seen();
+  end
+
+  // AGC WINDOWS
+  // With the AGC on, the gain word moves by one step at most at the end of each window of
+  // 1,024 pushed samples. The first window starts at the enable, or after a front-end
+  // reset once its three dropped samples have passed. Positions are raw sample counts.
+  localparam longint AGC_WINDOW = 16 * 1024;
+  localparam longint AGC_EARLY = 24;   // raw samples a step may come before its nominal place
+  localparam longint AGC_LATE = 24;    // and after it
+
+  logic [4:0] agc_level;               // gain word after the last step
+  int         agc_direction;           // step that the limits force: -1, +1, or 0 for either
+  longint     agc_first_end;           // nominal end of the first window
+  int         agc_steps;               // steps since the window start
+  int         agc_windows;             // windows whose step was seen or whose end passed
+  int         agc_reset_misses;        // front-end resets with the AGC on that left another gain than 16
+
+  function automatic longint agc_window_end(input int window);
+    return agc_first_end + longint'(window) * AGC_WINDOW;
+  endfunction
+
+  task automatic agc_step_seen();
+    longint position;
+    int     window;
+    position = source.raw_next;
+    window = int'((position - agc_first_end + AGC_WINDOW / 2) / AGC_WINDOW);
+    if (position < agc_first_end - AGC_EARLY || position < agc_window_end(window) - AGC_EARLY ||
+        position > agc_window_end(window) + AGC_LATE)
+      fail($sformatf("trx_agc moved to %0d at raw sample %0d, %0d from the end of its window (first window ends at %0d)",
+                     trx_agc, position, position - agc_window_end(window), agc_first_end));
+    else if (window < agc_windows)
+      fail($sformatf("trx_agc stepped twice in window %0d", window));
+    if (trx_agc !== agc_level + 5'd1 && trx_agc !== agc_level - 5'd1)
+      fail($sformatf("trx_agc moved from %0d to %0d, not one step", agc_level, trx_agc));
+    else if (agc_direction != 0 && trx_agc !== 5'(int'(agc_level) + agc_direction))
+      fail($sformatf("trx_agc moved from %0d to %0d against its limits", agc_level, trx_agc));
+    if (agc_direction != 0 && window != agc_windows)
+      fail($sformatf("trx_agc stepped in window %0d, %0d windows after its last step", window, window - agc_windows));
+    agc_level = trx_agc;
+    agc_steps++;
+    agc_windows = window + 1;
+  endtask
+
+  // With a forced direction, every window that has surely ended has stepped, up to the limit.
+  task automatic agc_check_steps(input string what);
+    longint position;
+    int     ended;
+    position = source.raw_next;
+    if (!agc_enabled || agc_direction == 0 || position < agc_first_end + AGC_LATE)
+      return;
+    ended = int'((position - agc_first_end - AGC_LATE) / AGC_WINDOW) + 1;
+    if (ended > agc_windows && !(agc_direction < 0 && agc_level == 5'd0) && !(agc_direction > 0 && agc_level == 5'd31))
+      fail($sformatf("%s: trx_agc %0d after %0d steps in %0d ended windows", what, trx_agc, agc_steps, ended));
+  endtask
+
+  // A window starts at the enable, from the manual gain, and after every front-end
+  // reset, from the reset gain of 16.
+  task automatic agc_restart(input longint first_samples, input logic [4:0] start_gain);
+    agc_level = start_gain;
+    agc_first_end = source.raw_next + 16 * first_samples;
+    agc_steps = 0;
+    agc_windows = 0;
+  endtask
+
+  // SPI ACCESS
+  logic [31:0] write_words [0:1023];
+  logic [31:0] read_words [0:1023];
+  logic [7:0]  last_status;
+  logic [31:0] irq_mask_value;
+
+  task automatic spi_write(input logic [2:0] space, input logic [11:0] address, input int count);
+    spi.tx_bytes[0] = {1'b0, space, address[11:8]};
+    spi.tx_bytes[1] = address[7:0];
+    for (int n = 0; n < 4 * count; n++)
+      spi.tx_bytes[2 + n] = write_words[n >> 2][8 * (3 - (n & 3)) +: 8];
+    spi.start(2 + 4 * count, -1, 0);
+    spi.finish();
+  endtask
+
+  // A read frame checks its status byte: 1010 0 B S W.
+  task automatic spi_read(input logic [2:0] space, input logic [11:0] address, input int count);
+    spi.tx_bytes[0] = {1'b1, space, address[11:8]};
+    spi.tx_bytes[1] = address[7:0];
+    for (int n = 0; n < 1 + 4 * count; n++)
+      spi.tx_bytes[2 + n] = 8'h00;
+    spi.start(3 + 4 * count, -1, 0);
+    spi.finish();
+    last_status = spi.rx_bytes[2];
+    if (last_status[7:3] !== 5'b10100)
+      fail($sformatf("status byte %08b, expected 10100BSW", last_status));
+    for (int n = 0; n < 4 * count; n++)
+      read_words[n >> 2][8 * (3 - (n & 3)) +: 8] = spi.rx_bytes[3 + n];
+  endtask
+
+  // A frame of raw bytes, cut after a number of bits, or expected to be ignored.
+  task automatic spi_raw(input int bytes, input int cut, input bit quiet);
+    spi.start(bytes, cut, quiet);
+    spi.finish();
+  endtask
+
+  // The gain word may reach the pads before the frame ends, so its expectation is set first.
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    if (address == AGC_CTRL) begin
+      agc_check_steps("AGC_CTRL written");
+      if (value[8]) begin
+        agc_enabled = 1;
+        agc_restart(1024, value[4:0]);
+      end else
+        agc_expected = value[4:0];
+    end
+    if (address == AGC_LIMITS)
+      agc_direction = (value[27:16] == 12'd0) ? -1 : (value[11:0] > 12'd2048) ? 1 : 0;
+    write_words[0] = value;
+    spi_write(3'd0, address, 1);
+    if (address == IRQ_MASK)
+      irq_mask_value = value;
+    if (address == AGC_CTRL && !value[8])
+      agc_enabled = 0;
+    if (address == AGC_CTRL && value[8])
+      agc_restart(1024, value[4:0]);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    spi_read(3'd0, address, 1);
+    value = read_words[0];
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    expect_equal($sformatf("%s (register %03h)", what, address), value, expected);
+  endtask
+
+  // INTERRUPTS
+  logic [31:0] events_seen;            // every event read and cleared so far
+  logic [31:0] events_allowed;         // events that may come without a test asking for them
+  longint      irq_rise_edge;
+  realtime     irq_rise_time;
+
+  always @(posedge irq) begin
+    irq_rise_edge = clk_edges;
+    irq_rise_time = $realtime;
+  end
+
+  // Reads IRQ_STATUS, checks irq against status and mask, and clears what was read.
+  task automatic service_irq(output logic [31:0] status);
+    logic [31:0] again;
+    reg_read(IRQ_STATUS, status);
+    if ((status & irq_mask_value) != 0 && irq !== 1'b1)
+      fail($sformatf("irq low with IRQ_STATUS %05h and IRQ_MASK %05h", status, irq_mask_value));
+    if ((status & ~ALL_EVENTS) != 0)
+      fail($sformatf("IRQ_STATUS has unlisted bits: %08h", status));
+    if ((status & ~events_allowed) != 0)
+      fail($sformatf("unexpected interrupt events %05h", status & ~events_allowed));
+    if (verbose)
+      $display("%0.3f ns: IRQ_STATUS %05h, sample %0d", $realtime, status, current_block());
+    events_seen |= status;
+    if (status & CAPTURE_DONE)
+      capture_count++;
+    if (status & (SEARCH_DONE | SEARCH_ABORTED | CAPTURE_LATE))
+      events_allowed &= ~(SEARCH_DONE | CAPTURE_DONE);
+    if (status != 0) begin
+      reg_write(IRQ_STATUS, status);
+      repeat (4) @(posedge clk);
+      if (irq === 1'b1) begin
+        reg_read(IRQ_STATUS, again);
+        if ((again & irq_mask_value) == 0)
+          fail($sformatf("irq high with IRQ_STATUS %05h and IRQ_MASK %05h", again, irq_mask_value));
+      end
+    end
+  endtask
+
+  // A START that the bench expects to be accepted; its done events are then allowed.
+  task automatic start_search(input logic [31:0] control);
+    events_seen &= ~(SEARCH_DONE | CAPTURE_DONE | SEARCH_ABORTED | CAPTURE_LATE);
+    events_allowed |= SEARCH_DONE | CAPTURE_DONE;
+    reg_write(CTRL, control);
+  endtask
+
+  // Waits for every bit of wanted among the events, polling irq every microsecond.
+  task automatic wait_events(input logic [31:0] wanted, input realtime timeout_ns, input string what);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while ((events_seen & wanted) != wanted) begin
+      if ($realtime > deadline) begin
+        reg_read(STATUS, status);
+        fail($sformatf("timeout waiting for %s (events %05h, seen %05h, STATUS %08h)", what, wanted, events_seen, status));
+        return;
+      end
+      if (irq === 1'b1)
+        service_irq(status);
+      else
+        #1us;
+    end
+  endtask
+
+  // CASE FILES
+  string       case_dir;
+  logic [31:0] hex_words [0:16383];
+  logic [31:0] config_words [0:63];
+  logic [31:0] code_words [0:255];
+  logic [31:0] list_hyp [0:1][0:7];
+  logic [31:0] list_value [0:1][0:7];
+  logic [31:0] acc_address [0:1][0:255];
+  logic [31:0] acc_value [0:1][0:255];
+  int          acc_count [0:1];
+  logic [31:0] c1_expected [0:1];
+  logic [31:0] track_words [0:8191];
+  logic [31:0] track_status [0:2047];
+  int          lost_expected;          // channels whose loss of lock the model predicts
+  int          track_dumps;            // dumps a channel in the track file
+  int          config_count;
+  logic [31:0] saturated_expected [0:1];
+
+  task automatic read_hex(input string path, input bit required, output int count);
+    int fd;
+    string line;
+    logic [31:0] value;
+    count = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      if (required)
+        fail($sformatf("case file %s missing", path));
+      return;
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() < 1 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", value) == 1) begin
+        if (count < 16384)
+          hex_words[count] = value;
+        count++;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string name);
+    int count;
+    case_dir = {"tests/cases/", name, "/"};
+    read_hex({case_dir, "config.hex"}, 1, config_count);
+    for (int n = 0; n < 64; n++)
+      config_words[n] = (n < config_count) ? hex_words[n] : 32'h0;
+    read_hex({case_dir, "code.hex"}, 1, count);
+    for (int n = 0; n < 256; n++)
+      code_words[n] = (n < count) ? hex_words[n] : 32'h0;
+    for (int s = 0; s < 2; s++) begin
+      read_hex({case_dir, (s == 0) ? "list.hex" : "list2.hex"}, s == 0, count);
+      for (int e = 0; e < 8; e++)
+        list_hyp[s][e] = (e < count) ? hex_words[e] : 32'hx;
+      read_hex({case_dir, (s == 0) ? "list_value.hex" : "list2_value.hex"}, s == 0, count);
+      for (int e = 0; e < 8; e++)
+        list_value[s][e] = (e < count) ? hex_words[e] : 32'hx;
+      read_hex({case_dir, (s == 0) ? "acc.hex" : "acc2.hex"}, 0, count);
+      acc_count[s] = count / 2;
+      if (acc_count[s] != int'(config_words[32 + s]))
+        fail($sformatf("acc file %0d has %0d pairs, the configuration %0d", s, acc_count[s], config_words[32 + s]));
+      if (acc_count[s] > 256)
+        acc_count[s] = 256;
+      for (int n = 0; n < acc_count[s]; n++) begin
+        acc_address[s][n] = hex_words[2 * n];
+        acc_value[s][n] = hex_words[2 * n + 1];
+      end
+    end
+    read_hex({case_dir, "c1.hex"}, 1, count);
+    c1_expected[0] = hex_words[0];
+    c1_expected[1] = (count > 1) ? hex_words[1] : 32'hx;
+    read_hex({case_dir, "sat.hex"}, 1, count);
+    saturated_expected[0] = (count > 0) ? hex_words[0] : 32'h0;
+    saturated_expected[1] = (count > 1) ? hex_words[1] : 32'h0;
+    track_dumps = int'(config_words[27]);
+    read_hex({case_dir, "track.hex"}, track_dumps > 0, count);
+    if (count != 32 * track_dumps)
+      fail($sformatf("track.hex has %0d words for K = %0d", count, track_dumps));
+    for (int n = 0; n < 8192; n++)
+      track_words[n] = (n < count) ? hex_words[n] : 32'h0;
+    read_hex({case_dir, "track_status.hex"}, track_dumps > 0, count);
+    for (int n = 0; n < 2048; n++)
+      track_status[n] = (n < count) ? hex_words[n] : 32'h0;
+    lost_expected = 0;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < track_dumps; k++)
+        if (track_status[2 * (c * track_dumps + k) + 1][9])
+          lost_expected |= 1 << c;
+    source.load({case_dir, "stim.hex"});
+  endtask
+
+  function automatic logic [31:0] cfg(input int index);
+    return config_words[index];
+  endfunction
+
+  // STIMULUS TIME
+  // Count n of a decimated sample is the stimulus line n.
+  task automatic wait_block(input longint block);
+    wait (source.raw_next >= 16 * block);
+  endtask
+
+  function automatic longint current_block();
+    return source.raw_next >>> 4;
+  endfunction
+
+  // POWER-UP
+  // The board asserts trst_n at power-up; rst_n is released between sample_clk edges.
+  task automatic power_up(input bit with_trst);
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    if (with_trst)
+      jtag.trst_n = 1'b0;
+    else
+      jtag.trst_n = 1'b1;
+    #(150.0 + real'($urandom % 40));
+    if (with_trst)
+      jtag.pulse_trst(1.0);
+    @(posedge sample_clk);
+    #(sample_period / 2.0);
+    rst_n = 1'b1;
+    checks_on = 1;
+    repeat (4) @(posedge clk);
+    irq_mask_value = 32'h0;
+    events_seen = 32'h0;
+  endtask
+
+  // Asserts rst_n for width_ns; the bookkeeping of reset values follows. A frame may
+  // begin 100 ns after the release, which is where the next one then begins.
+  task automatic chip_reset(input realtime width_ns, input bit settle = 1);
+    agc_check_steps("rst_n");
+    rst_n = 1'b0;
+    agc_enabled = 0;
+    agc_expected = 5'd16;
+    #(width_ns);
+    rst_n = 1'b1;
+    irq_mask_value = 32'h0;
+    if (settle)
+      #100ns;
+  endtask
+
+  // SEARCH HELPERS
+  task automatic load_code(input int words);
+    for (int n = 0; n < words; n++)
+      write_words[n] = code_words[n];
+    spi_write(3'd1, 12'h000, words);
+  endtask
+
+  task automatic check_code(input int words);
+    spi_read(3'd1, 12'h000, words);
+    for (int n = 0; n < words; n++)
+      if (read_words[n] !== code_words[n])
+        fail($sformatf("replica word %0d reads %08h, written %08h", n, read_words[n], code_words[n]));
+  endtask
+
+  // Writes the search settings 0x08 to 0x0F and the capture timing of search s.
+  task automatic set_search(input int s);
+    write_words[0] = (s == 0) ? cfg(0) : cfg(20);
+    write_words[1] = cfg(1);
+    write_words[2] = (s == 0) ? cfg(2) : cfg(30);
+    write_words[3] = cfg(3);
+    write_words[4] = cfg(4);
+    write_words[5] = (s == 0) ? cfg(5) : cfg(21);
+    write_words[6] = (s == 0) ? cfg(6) : cfg(31);
+    write_words[7] = cfg(7);
+    spi_write(3'd0, SEARCH_L, 8);
+    write_words[0] = 32'h1;
+    write_words[1] = (s == 0) ? cfg(23) : cfg(25);
+    write_words[2] = (s == 0) ? cfg(24) : cfg(26);
+    spi_write(3'd0, CAPTURE_MODE, 3);
+  endtask
+
+  task automatic set_tracking();
+    write_words[0] = cfg(8);
+    write_words[1] = cfg(9);
+    write_words[2] = cfg(10);
+    spi_write(3'd0, TRACK_L, 3);
+  endtask
+
+  task automatic check_list(input int s, input string what);
+    logic [31:0] value;
+    logic [31:0] period;
+    logic [31:0] length;
+    spi_read(3'd0, LIST_VALUE, 16);
+    for (int e = 0; e < 8; e++) begin
+      if (list_hyp[s][e][31] === 1'b0) begin
+        if (read_words[8 + e][31] !== 1'b0)
+          fail($sformatf("%s: LIST_HYP[%0d] %08h valid, expected empty", what, e, read_words[8 + e]));
+        continue;
+      end
+      if (read_words[e] !== {16'h0, list_value[s][e][15:0]})
+        fail($sformatf("%s: LIST_VALUE[%0d] %08h, expected %08h", what, e, read_words[e], list_value[s][e]));
+      if (read_words[8 + e] !== (list_hyp[s][e] & 32'h80001FFF))
+        fail($sformatf("%s: LIST_HYP[%0d] %08h, expected %08h", what, e, read_words[8 + e], list_hyp[s][e]));
+    end
+    reg_read(LIST_C1, value);
+    expect_equal({what, ": LIST_C1"}, value, c1_expected[s]);
+    period = cfg(1);
+    length = (s == 0) ? cfg(0) : cfg(20);
+    reg_read(LIST_SETTINGS, value);
+    expect_equal({what, ": LIST_SETTINGS"}, value, {2'b00, period[13:5], 10'd0, length[10:3], 3'd0});
+  endtask
+
+  task automatic check_acc(input int s, input string what);
+    for (int n = 0; n < acc_count[s]; n++) begin
+      spi_read(3'd2, acc_address[s][n][11:0], 1);
+      if (last_status[0] !== 1'b0)
+        fail($sformatf("%s: window refused outside the BIST", what));
+      if (read_words[0] !== acc_value[s][n])
+        fail($sformatf("%s: accumulation %03h reads %08h, expected %08h", what, acc_address[s][n][11:0],
+                       read_words[0], acc_value[s][n]));
+    end
+  endtask
+
+  // Starts search s at its block and waits for SEARCH_DONE.
+  task automatic run_search(input int s, input string what);
+    logic [31:0] value;
+    set_search(s);
+    wait_block((s == 0) ? cfg(11) : cfg(22));
+    if (current_block() >= longint'((s == 0) ? cfg(23) : cfg(25)) - 4)
+      fail($sformatf("%s: the bench reached START too late for CAPTURE_AT", what));
+    start_search(START);
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS after START"}, value, SEARCH_BUSY, SEARCH_BUSY);
+    wait_events(SEARCH_DONE, 30ms, what);
+    events_seen &= ~(SEARCH_DONE | CAPTURE_DONE);
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS after SEARCH_DONE"}, value, SEARCH_BUSY | LIST_VALID | SATURATED | CAPTURING | 32'hFF0000,
+                LIST_VALID | (saturated_expected[s][0] ? SATURATED : 32'h0));
+  endtask
+
+  // TRACKING CHECKS
+  int          seeded_mask;
+  logic [31:0] lock_threshold;
+
+  task automatic seed_channels();
+    wait_block(cfg(29));
+    for (int c = 0; c < 4; c++) begin
+      if (cfg(12 + c) == 32'hFFFFFFFF)
+        continue;
+      reg_write(CH_BASE + 16 * c + CH_START, cfg(16 + c));
+      reg_write(CH_BASE + 16 * c + CH_CTRL, {25'd0, cfg(12 + c)[2:0], 4'b0001});
+      seeded_mask |= 1 << c;
+    end
+    lock_threshold = cfg(10);
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] value;
+      if (!seeded_mask[c])
+        continue;
+      reg_read(CH_BASE + 16 * c + CH_STATUS, value);
+      if (value[0] === 1'b0 && value[2] === 1'b0)
+        fail($sformatf("channel %0d neither armed nor running after its seed: CH_STATUS %08h", c, value));
+      expect_bits($sformatf("channel %0d entry", c), value, 32'hFF00, {16'h0, 5'd0, cfg(12 + c)[2:0], 8'h00});
+    end
+  endtask
+
+  // Compares the dump registers of channel c with the model, at whatever dump they hold.
+  task automatic check_channel(input int c, output int dump, output bit in_lock, output bit modelled);
+    logic [31:0] dumps_first;
+    logic [31:0] dumps_again;
+    logic [31:0] status_value;
+    logic [31:0] expected_status;
+    int          base;
+    dump = -1;
+    in_lock = 0;
+    modelled = 0;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      spi_read(3'd0, CH_BASE + 16 * c + CH_DUMPS, 8);
+      dumps_first = read_words[0];
+      for (int n = 0; n < 8; n++)
+        hex_words[n] = read_words[n];
+      reg_read(CH_BASE + 16 * c + CH_STATUS, status_value);
+      reg_read(CH_BASE + 16 * c + CH_DUMPS, dumps_again);
+      if (dumps_again == dumps_first)
+        break;
+    end
+    if (dumps_again != dumps_first) begin
+      fail($sformatf("channel %0d dump counter never held still", c));
+      return;
+    end
+    dump = dumps_first;
+    if (dump == 0 || dump > track_dumps)
+      return;
+    base = (c * track_dumps + dump - 1) * 8;
+    for (int n = 0; n < 8; n++)
+      if (hex_words[n] !== track_words[base + n])
+        fail($sformatf("channel %0d dump %0d word %0d (register %02h): %08h, expected %08h", c, dump, n,
+                       CH_BASE + 16 * c + CH_DUMPS + n, hex_words[n], track_words[base + n]));
+    expected_status = track_status[2 * (c * track_dumps + dump - 1) + 1];
+    in_lock = expected_status[8];
+    modelled = 1;
+    expect_bits($sformatf("channel %0d CH_STATUS at dump %0d", c, dump), status_value, 32'h73,
+                {25'd0, expected_status[2:0], 2'b00, in_lock, 1'b1});
+  endtask
+
+  task automatic check_channels(input string what);
+    int dump;
+    bit in_lock;
+    bit modelled;
+    logic [31:0] status;
+    for (int c = 0; c < 4; c++) begin
+      if (seeded_mask[c])
+        check_channel(c, dump, in_lock, modelled);
+      if (irq === 1'b1)
+        service_irq(status);
+    end
+  endtask
+
+  // JTAG HELPERS
+  logic [63:0] jtag_out;
+  logic [3:0]  ir_captured;
+
+  task automatic mbist_read(output logic [12:0] value);
+    jtag.scan_ir(IR_MBIST, ir_captured);
+    jtag.scan_dr(13, 64'h0, jtag_out);
+    value = jtag_out[12:0];
+  endtask
+
+  task automatic mbist_start();
+    jtag.scan_ir(IR_MBIST, ir_captured);
+    jtag.scan_dr(13, 64'h1, jtag_out);
+  endtask
+
+  // Polls the MBIST register until done, and checks that every macro passed.
+  task automatic mbist_wait_pass(input string what);
+    logic [12:0] value;
+    realtime deadline;
+    deadline = $realtime + 600us;
+    value = 13'h0;
+    while (value[0] !== 1'b1 && $realtime < deadline) begin
+      #20us;
+      jtag.scan_dr(13, 64'h0, jtag_out);
+      value = jtag_out[12:0];
+    end
+    if (value[0] !== 1'b1)
+      fail({what, ": MBIST never reported done"});
+    else if (value[12:1] !== 12'hFFE)
+      fail($sformatf("%s: MBIST register %04h, expected every pass bit set and running clear", what, value));
+  endtask
+
+  // COMMON SET-UP
+  int code_words_used;
+
+  task automatic setup_case(input string name);
+    logic [31:0] value;
+    load_case(name);
+    code_words_used = cfg(1)[13:5];
+    if (code_words_used == 0 || code_words_used > 256)
+      code_words_used = 256;
+    reg_read(CHIP_ID, value);
+    expect_equal("CHIP_ID", value, 32'hB05A0001);
+    events_allowed = 32'h0;
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    load_code(code_words_used);
+  endtask
+
+  // Channel checks run between other work until the stimulus reaches a block.
+  task automatic track_until(input longint block, input realtime every);
+    logic [31:0] status;
+    realtime next_check;
+    next_check = $realtime;
+    while (current_block() < block) begin
+      if (irq === 1'b1)
+        service_irq(status);
+      else if ($realtime >= next_check) begin
+        check_channels("tracking");
+        next_check = $realtime + every;
+      end else
+        #2us;
+    end
+  endtask
+
+  function automatic int last_seed_count();
+    int latest;
+    latest = 0;
+    for (int c = 0; c < 4; c++)
+      if (cfg(12 + c) != 32'hFFFFFFFF && int'(cfg(16 + c)) > latest)
+        latest = int'(cfg(16 + c));
+    return latest;
+  endfunction
+
+  // Expected in-lock mask from the model at the last dump each channel reached.
+  task automatic check_lock_bits(input string what);
+    logic [31:0] value;
+    int dump;
+    bit in_lock;
+    bit modelled;
+    logic [3:0] expected;
+    logic [3:0] known;
+    expected = 4'h0;
+    known = 4'h0;
+    for (int c = 0; c < 4; c++)
+      if (seeded_mask[c]) begin
+        check_channel(c, dump, in_lock, modelled);
+        expected[c] = in_lock;
+        known[c] = modelled;
+      end
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS running and in-lock bits"}, value, {16'h0, 4'hF, known, 8'h00},
+                {16'h0, 4'(seeded_mask), expected, 8'h00});
+  endtask
+
+  // The register may lag the live count by one sample.
+  task automatic check_live_count(input string what);
+    logic [31:0] value;
+    longint first;
+    longint last;
+    first = current_block();
+    reg_read(LIVE_COUNT, value);
+    last = current_block();
+    if (longint'(value) > last || longint'(value) < first - 1)
+      fail($sformatf("%s: LIVE_COUNT %0d while the stimulus went from sample %0d to %0d during the read",
+                     what, value, first, last));
+  endtask
+
+  // RUN: WORKLOAD (DR-3)
+  // Four channels track while a search of two dwells runs at L = 1,024; the second
+  // dwell, from the end of its capture to its last write, is the measured window.
+  task automatic run_workload();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      window_start_edge;
+    longint      window_end_edge;
+    realtime     window_start;
+    realtime     window_end;
+    longint      rise_edge;
+    realtime     rise_time;
+    realtime     next_check;
+    power_up(1);
+    setup_case("workload");
+    stim_required = 1;
+    set_tracking();
+    run_search(0, "search 1");
+    check_list(0, "search 1");
+    seed_channels();
+    set_search(1);
+    wait_block(cfg(22));
+    start_search(START);
+    capture_count = 0;
+    window_start_edge = -1;
+    window_end_edge = -1;
+    window_start = 0.0;
+    window_end = 0.0;
+    next_check = $realtime + 200us;
+    while ((events_seen & SEARCH_DONE) == 0 && $realtime < watchdog_ns) begin
+      if (irq === 1'b1) begin
+        rise_edge = irq_rise_edge;
+        rise_time = irq_rise_time;
+        service_irq(status);
+        if (status & CAPTURE_DONE) begin
+          reg_read(STATUS, value);
+          if (capture_count == 2) begin
+            window_start_edge = rise_edge;
+            window_start = rise_time;
+          end
+          if (value[23:16] != capture_count[7:0] && !(capture_count == 2 && value[0] == 0))
+            fail($sformatf("STATUS dwell %0d after capture %0d", value[23:16], capture_count));
+        end
+        if (status & SEARCH_DONE) begin
+          window_end_edge = rise_edge;
+          window_end = rise_time;
+        end
+      end else if ($realtime >= next_check) begin
+        check_channels("search 2");
+        next_check = $realtime + 1ms;
+      end else
+        #1us;
+    end
+    if (capture_count != 2)
+      fail($sformatf("%0d captures in a search of two dwells", capture_count));
+    if (window_start_edge < 0 || window_end_edge < 0)
+      fail("the second dwell was not bounded by CAPTURE_DONE and SEARCH_DONE");
+    else begin
+      $display("FIGURE grid_cycles %0d", window_end_edge - window_start_edge);
+      $display("FIGURE window_start_ns %0d", longint'(window_start));
+      $display("FIGURE window_end_ns %0d", longint'(window_end) + 1);
+    end
+    reg_read(STATUS, value);
+    expect_bits("STATUS after search 2", value, SEARCH_BUSY | LIST_VALID | SATURATED | CAPTURING,
+                LIST_VALID | (saturated_expected[1][0] ? SATURATED : 32'h0));
+    check_list(1, "search 2");
+    check_acc(1, "search 2");
+    check_lock_bits("after search 2");
+  endtask
+
+  // RUN: SHORT (DR-2, DR-8)
+  // A search at L = 128, seeds after an idle gap, then a second short search while
+  // four channels track at their own TRACK_L, which must leave them in lock.
+  task automatic run_short();
+    logic [31:0] value;
+    power_up(1);
+    setup_case("short");
+    stim_required = 1;
+    set_tracking();
+    run_search(0, "search 1");
+    check_list(0, "search 1");
+    reg_read(STATUS, value);
+    expect_bits("STATUS in the gap before the seeds", value, 32'hFFFF5D, LIST_VALID);
+    seed_channels();
+    check_acc(0, "search 1");
+    track_until(longint'(cfg(22)), 300us);
+    set_search(1);
+    wait_block(cfg(22));
+    start_search(START);
+    while ((events_seen & SEARCH_DONE) == 0) begin
+      track_until(current_block() + 200, 200us);
+      if (current_block() > longint'(cfg(35)) + 200) begin
+        reg_read(STATUS, value);
+        fail($sformatf("search 2 did not end by count %0d: STATUS %08h", cfg(35) + 200, value));
+        break;
+      end
+    end
+    // The last modelled dump ends 300 samples before the stimulus, so the reads
+    // below may run past its end.
+    release_stimulus();
+    check_list(1, "search 2");
+    check_acc(1, "search 2");
+    check_lock_bits("after search 2");
+    track_until(last_dump_count() - 400, 300us);
+    check_lock_bits("end of run");
+  endtask
+
+  function automatic longint last_dump_count();
+    longint latest;
+    latest = 0;
+    for (int c = 0; c < 4; c++)
+      if (cfg(12 + c) != 32'hFFFFFFFF && track_dumps > 0 &&
+          longint'(track_status[2 * (c * track_dumps + track_dumps - 1)]) > latest)
+        latest = longint'(track_status[2 * (c * track_dumps + track_dumps - 1)]);
+    return latest;
+  endfunction
+
+  // The track run stops 400 samples after the last loss of lock the model predicts.
+  function automatic longint tracking_end();
+    longint last_loss;
+    last_loss = -1;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < track_dumps; k++)
+        if (track_status[2 * (c * track_dumps + k) + 1][9] && longint'(track_status[2 * (c * track_dumps + k)]) > last_loss)
+          last_loss = longint'(track_status[2 * (c * track_dumps + k)]);
+    if (last_loss < 0 || last_loss + 400 > last_dump_count() - 400)
+      return last_dump_count() - 400;
+    return last_loss + 400;
+  endfunction
+
+  // RUN: IDLE (DR-5)
+  // Nothing runs and no frame is sent inside the window; a START over SPI then wakes the chip.
+  task automatic run_idle();
+    logic [31:0] value;
+    realtime idle_start;
+    power_up(1);
+    setup_case("short");
+    stim_required = 1;
+    set_search(0);
+    reg_read(STATUS, value);
+    expect_bits("STATUS before idle", value, 32'hFFFF7F, 32'h0);
+    #10us;
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    #300us;
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (irq !== 1'b0)
+      fail("irq raised in idle");
+    if (trx_agc !== 5'd16)
+      fail($sformatf("trx_agc %0d in idle", trx_agc));
+    reg_read(STATUS, value);
+    expect_bits("STATUS after idle", value, 32'hFFFF7F, 32'h0);
+    run_search(0, "search after idle");
+    check_list(0, "search after idle");
+    check_acc(0, "search after idle");
+  endtask
+
+  // RUN: TRACK (DR-8)
+  // Tracking alone after an idle gap; the model's channel 3 loses its signal and its lock.
+  task automatic run_track();
+    logic [31:0] value;
+    power_up(1);
+    setup_case("track");
+    stim_required = 1;
+    set_tracking();
+    run_search(0, "search");
+    check_list(0, "search");
+    reg_read(STATUS, value);
+    expect_bits("STATUS in the gap before the seeds", value, 32'hFFFF5D, LIST_VALID);
+    seed_channels();
+    check_acc(0, "search");
+    events_allowed |= lost_expected << 8;
+
+    // AGC stepping down, one step a window, while the front end runs
+    reg_write(AGC_LIMITS, 32'h0000_0000);
+    reg_write(AGC_CTRL, 32'h0000_0110);
+    wait_block(last_seed_count() + 8);
+    $display("FIGURE track_start_ns %0d", longint'($realtime));
+    track_until(tracking_end(), 250us);
+    $display("FIGURE track_end_ns %0d", longint'($realtime));
+    release_stimulus();
+    check_lock_bits("end of tracking");
+    reg_read(AGC_GAIN, value);
+    if (value[4:0] !== trx_agc || value[31:5] != 0)
+      fail($sformatf("AGC_GAIN %08h, trx_agc %0d", value, trx_agc));
+    agc_check_steps("end of tracking");
+    if (agc_steps == 0)
+      fail($sformatf("AGC gain %0d did not step down with AGC_HIGH = 0", value[4:0]));
+    if (((events_seen >> 8) & 4'hF) != lost_expected)
+      fail($sformatf("CH_LOST_LOCK seen for channels %04b, the model expects %04b",
+                     (events_seen >> 8) & 4'hF, lost_expected[3:0]));
+  endtask
+
+  // RUN: DWELLS (DR-1, DR-9)
+  task automatic run_dwells();
+    logic [31:0] value;
+    power_up(1);
+    setup_case("dwells");
+    stim_required = 1;
+    capture_count = 0;
+    run_search(0, "dwells");
+    if (capture_count != int'(cfg(5)))
+      fail($sformatf("%0d captures for %0d dwells", capture_count, cfg(5)));
+    check_list(0, "dwells");
+    check_acc(0, "dwells");
+  endtask
+
+  // RUN: SPI (DR-11, DR-19)
+  // Register map, cut frames, rejected starts, and traffic during two searches.
+  localparam int REGISTER_COUNT = 48;
+
+  task automatic reset_values(output logic [31:0] values [0:REGISTER_COUNT-1]);
+    for (int n = 0; n < REGISTER_COUNT; n++)
+      values[n] = 32'h0;
+    values[CHIP_ID] = 32'hB05A0001;
+    values[SEARCH_L] = 32'd1024;
+    values[CODE_PERIOD] = 32'd8192;
+    values[DWELLS] = 32'd1;
+    values[TRACK_L] = 32'd1024;
+    values[LOOP_GAINS] = 32'h0A0A;
+    values[AGC_CTRL] = 32'h0010;
+    values[AGC_LIMITS] = 32'h02BC0190;
+    values[AGC_GAIN] = 32'd16;
+  endtask
+
+  // Every register of 0x00 to 0x2F and of the channels at its reset value.
+  task automatic check_reset_values(input string what);
+    logic [31:0] values [0:REGISTER_COUNT-1];
+    reset_values(values);
+    spi_read(3'd0, 12'h000, REGISTER_COUNT);
+    for (int n = 0; n < REGISTER_COUNT; n++)
+      if (n != LIVE_COUNT && read_words[n] !== values[n])
+        fail($sformatf("%s: register %02h reads %08h, reset value %08h", what, n, read_words[n], values[n]));
+    spi_read(3'd0, CH_BASE, 64);
+    for (int n = 0; n < 64; n++)
+      if (read_words[n] !== 32'h0)
+        fail($sformatf("%s: register %02h reads %08h, reset value 0", what, CH_BASE + n, read_words[n]));
+  endtask
+
+  task automatic check_masks();
+    logic [11:0] address [0:18];
+    logic [31:0] mask [0:18];
+    address[0] = IRQ_MASK;     mask[0] = ALL_EVENTS;
+    address[1] = FE_CTRL;      mask[1] = 32'h1;
+    address[2] = SEARCH_L;     mask[2] = 32'h7F8;
+    address[3] = CODE_PERIOD;  mask[3] = 32'h3FE0;
+    address[4] = PHASE_OFFSET; mask[4] = 32'h1FFF;
+    address[5] = SLICE0_FREQ;  mask[5] = 32'hFFFFFFFF;
+    address[6] = 12'h00C;      mask[6] = 32'hFFFFFFFF;
+    address[7] = DWELLS;       mask[7] = 32'hFF;
+    address[8] = POWER_SHIFT;  mask[8] = 32'h3F;
+    address[9] = CODE_AID;     mask[9] = 32'hFFFF;
+    address[10] = TRACK_L;     mask[10] = 32'h7FF;
+    address[11] = LOOP_GAINS;  mask[11] = 32'h1F1F;
+    address[12] = LOCK_THRESH; mask[12] = 32'hFFFFFFFF;
+    address[13] = AGC_LIMITS;  mask[13] = 32'h0FFF0FFF;
+    address[14] = CAPTURE_MODE; mask[14] = 32'h1;
+    address[15] = 12'h019;     mask[15] = 32'hFFFFFFFF;
+    address[16] = 12'h01A;     mask[16] = 32'hFFFFFFFF;
+    address[17] = CH_BASE + CH_START; mask[17] = 32'hFFFFFFFF;
+    address[18] = CH_BASE + 48 + CH_START; mask[18] = 32'hFFFFFFFF;
+    for (int n = 0; n < 19; n++) begin
+      reg_write(address[n], 32'hFFFFFFFF);
+      expect_reg(address[n], mask[n], "all ones written");
+      reg_write(address[n], 32'h0);
+      expect_reg(address[n], 32'h0, "zero written");
+    end
+    reg_write(AGC_CTRL, 32'hFFFFFEFF);
+    expect_reg(AGC_CTRL, 32'h1F, "AGC_CTRL all ones but ENABLE");
+    repeat (12) @(posedge sample_clk);
+    if (trx_agc !== 5'd31)
+      fail($sformatf("trx_agc %0d with manual gain 31", trx_agc));
+    reg_write(AGC_CTRL, 32'h10);
+    reg_write(CHIP_ID, 32'h0);
+    expect_reg(CHIP_ID, 32'hB05A0001, "CHIP_ID after a write");
+    reg_write(IRQ_STATUS, 32'hFFFFFFFF);
+    reg_write(IRQ_MASK, ALL_EVENTS);
+  endtask
+
+  task automatic set_bytes(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] fill, input int count);
+    spi.tx_bytes[0] = b0;
+    spi.tx_bytes[1] = b1;
+    for (int n = 2; n < count; n++)
+      spi.tx_bytes[n] = fill;
+  endtask
+
+  task automatic cut_frames();
+    // write cut inside its data word
+    reg_write(IRQ_MASK, 32'h1);
+    set_bytes(8'h00, IRQ_MASK[7:0], 8'hFF, 6);
+    spi_raw(6, 36, 0);
+    expect_reg(IRQ_MASK, 32'h1, "IRQ_MASK after a write cut at bit 20 of its word");
+
+    // second word cut one bit short
+    set_bytes(8'h00, 8'h19, 8'h5A, 10);
+    spi_raw(10, 79, 0);
+    expect_reg(12'h019, 32'h5A5A5A5A, "CAPTURE_AT, first word of a cut burst");
+    expect_reg(12'h01A, 32'h0, "DWELL_SPACING, cut second word");
+
+    // read cut inside its data, and a frame cut in the address
+    set_bytes(8'h80, 8'h00, 8'h00, 7);
+    spi_raw(7, 34, 0);
+    set_bytes(8'h00, 8'h04, 8'h00, 6);
+    spi_raw(6, 13, 0);
+    expect_reg(CHIP_ID, 32'hB05A0001, "CHIP_ID after cut frames");
+    expect_reg(IRQ_MASK, 32'h1, "IRQ_MASK after cut frames");
+    write_words[0] = 32'h0;
+    write_words[1] = 32'h0;
+    spi_write(3'd0, 12'h019, 2);
+
+    // spaces without memory
+    for (int space = 3; space < 8; space++) begin
+      write_words[0] = 32'hFFFFFFFF;
+      spi_write(3'(space), 12'h005, 1);
+      spi_read(3'(space), 12'h005, 2);
+      if (read_words[0] !== 32'h0 || read_words[1] !== 32'h0)
+        fail($sformatf("space %0d reads %08h %08h", space, read_words[0], read_words[1]));
+    end
+    expect_reg(FE_CTRL, 32'h0, "FE_CTRL after writes to other spaces");
+    spi_read(3'd0, 12'h07F, 1);
+    expect_equal("unlisted register 07F", read_words[0], 32'h0);
+    spi_read(3'd0, 12'hFFF, 1);
+    expect_equal("unlisted register FFF", read_words[0], 32'h0);
+    reg_write(IRQ_MASK, ALL_EVENTS);
+  endtask
+
+  // Each out-of-range setting refuses a START.
+  task automatic rejected_starts();
+    logic [11:0] address [0:4];
+    logic [31:0] bad [0:4];
+    logic [31:0] good [0:4];
+    logic [31:0] value;
+    address[0] = SEARCH_L;     bad[0] = 32'd96;    good[0] = cfg(0);
+    address[1] = SEARCH_L;     bad[1] = 32'd1032;  good[1] = cfg(0);
+    address[2] = CODE_PERIOD;  bad[2] = 32'd128;   good[2] = cfg(1);
+    address[3] = PHASE_OFFSET; bad[3] = cfg(1);    good[3] = cfg(2);
+    address[4] = DWELLS;       bad[4] = 32'd0;     good[4] = cfg(5);
+    events_allowed |= START_REJECTED;
+    for (int n = 0; n < 5; n++) begin
+      reg_write(address[n], bad[n]);
+      events_seen &= ~START_REJECTED;
+      reg_write(CTRL, START);
+      wait_events(START_REJECTED, 20us, $sformatf("START_REJECTED for %08h in register %02h", bad[n], address[n]));
+      reg_read(STATUS, value);
+      expect_bits("STATUS after a rejected START", value, SEARCH_BUSY | CAPTURING, 32'h0);
+      reg_write(address[n], good[n]);
+    end
+    events_allowed &= ~START_REJECTED;
+    events_seen &= ~START_REJECTED;
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] old_words [0:255];
+    logic [31:0] value;
+    logic [31:0] status;
+    int          reads;
+    power_up(1);
+    load_case("short");
+    stim_required = 1;
+    code_words_used = cfg(1)[13:5];
+    check_reset_values("after power-up");
+    events_allowed = 32'h0;
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    load_code(code_words_used);
+    check_code(code_words_used);
+    set_search(0);
+
+    // window words as they stand before the search
+    for (int n = 0; n < acc_count[0]; n++) begin
+      spi_read(3'd2, acc_address[0][n][11:0], 1);
+      old_words[n] = read_words[0];
+    end
+
+    // search 1 with writes, a replica write, a second START and window reads
+    wait_block(cfg(11));
+    start_search(START);
+    events_allowed |= START_REJECTED | CODE_WRITE_REJECTED;
+    write_words[0] = cfg(20) + 32'd64;
+    write_words[1] = cfg(1);
+    write_words[2] = cfg(2) + 32'd1;
+    write_words[3] = 32'h01234567;
+    write_words[4] = 32'h89ABCDEF;
+    write_words[5] = 32'd3;
+    write_words[6] = cfg(6) + 32'd1;
+    write_words[7] = cfg(7) ^ 32'h5;
+    spi_write(3'd0, SEARCH_L, 8);
+    reg_write(LOOP_GAINS, 32'h0305);
+    expect_reg(LOOP_GAINS, 32'h0305, "LOOP_GAINS written during a search");
+    write_words[0] = ~code_words[0];
+    spi_write(3'd1, 12'h000, 1);
+    wait_events(CODE_WRITE_REJECTED, 20us, "CODE_WRITE_REJECTED");
+    reg_write(CTRL, START);
+    wait_events(START_REJECTED, 20us, "START_REJECTED during a search");
+    spi_read(3'd1, 12'h000, 4);
+    if (last_status[2:0] !== 3'b010)
+      fail($sformatf("status byte %08b for a replica read during a search", last_status));
+    for (int n = 0; n < 4; n++)
+      expect_equal($sformatf("replica word %0d read during a search", n), read_words[n], code_words[n]);
+
+    // window reads during the passes see each word before or after its update
+    wait_events(CAPTURE_DONE, 10ms, "CAPTURE_DONE of search 1");
+    reads = 0;
+    while ((events_seen & SEARCH_DONE) == 0 && irq === 1'b0) begin
+      for (int n = 0; n < acc_count[0] && irq === 1'b0; n++) begin
+        spi_read(3'd2, acc_address[0][n][11:0], 1);
+        reads++;
+        if (last_status[2:0] !== 3'b010 && irq === 1'b0)
+          fail($sformatf("status byte %08b for a window read during the passes", last_status));
+        if (read_words[0] !== acc_value[0][n] && read_words[0] !== old_words[n])
+          fail($sformatf("window %03h read during the passes: %08h, neither %08h nor %08h",
+                         acc_address[0][n][11:0], read_words[0], old_words[n], acc_value[0][n]));
+      end
+    end
+    if (reads == 0)
+      fail("no window read fell inside the passes");
+    wait_events(SEARCH_DONE, 10ms, "SEARCH_DONE of search 1");
+    check_list(0, "search 1 with traffic");
+    check_acc(0, "search 1 with traffic");
+    check_code(code_words_used);
+
+    // register map, cut frames and refused starts, once the case needs no more samples
+    release_stimulus();
+    check_masks();
+    cut_frames();
+    set_search(0);
+    rejected_starts();
+
+    // a timed capture already past ends as CAPTURE_LATE and keeps the list
+    events_allowed |= CAPTURE_LATE | SEARCH_ABORTED;
+    write_words[0] = 32'h1;
+    write_words[1] = 32'd10;
+    spi_write(3'd0, CAPTURE_MODE, 2);
+    start_search(START);
+    wait_events(CAPTURE_LATE | SEARCH_ABORTED, 100us, "CAPTURE_LATE with SEARCH_ABORTED");
+    reg_read(STATUS, value);
+    expect_bits("STATUS after CAPTURE_LATE", value, SEARCH_BUSY | LIST_VALID | CAPTURING, LIST_VALID);
+    check_list(0, "list kept after CAPTURE_LATE");
+
+    // an untimed search aborted by the host keeps the list, and is not late
+    events_allowed &= ~CAPTURE_LATE;
+    reg_write(CAPTURE_MODE, 32'h0);
+    events_seen &= ~SEARCH_ABORTED;
+    start_search(START);
+    #50us;
+    reg_write(CTRL, ABORT);
+    wait_events(SEARCH_ABORTED, 100us, "SEARCH_ABORTED after ABORT");
+    reg_read(STATUS, value);
+    expect_bits("STATUS after ABORT", value, SEARCH_BUSY | LIST_VALID | CAPTURING | 32'hFF0000, LIST_VALID);
+    check_list(0, "list kept after ABORT");
+  endtask
+
+  // RUN: JTAG (DR-6)
+  task automatic check_bypass(input logic [3:0] code);
+    logic [3:0] captured;
+    jtag.scan_ir(code, captured);
+    expect_equal($sformatf("Capture-IR before %04b", code), {28'h0, captured}, 32'h1);
+    jtag.scan_dr(16, 64'hA5C3, jtag_out);
+    expect_equal($sformatf("BYPASS through code %04b", code), jtag_out[31:0], {16'h0, 15'h25C3, 1'b0});
+  endtask
+
+  task automatic check_idcode(input string what);
+    jtag.scan_dr(32, 64'h0, jtag_out);
+    expect_equal({what, ": IDCODE"}, jtag_out[31:0], IDCODE_VALUE);
+  endtask
+
+  // The windows answer busy and starts and seeds are refused while the BIST runs.
+  task automatic check_bist_preemption(input string what);
+    logic [31:0] value;
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS while the BIST runs"}, value, BIST_ACTIVE | SEARCH_BUSY | 32'hFF00, BIST_ACTIVE);
+    if (last_status[2] !== 1'b1)
+      fail($sformatf("%s: status byte %08b without B while the BIST runs", what, last_status));
+    spi_read(3'd1, 12'h000, 2);
+    if (last_status[0] !== 1'b1 || read_words[0] !== 32'h0 || read_words[1] !== 32'h0)
+      fail($sformatf("%s: replica window read %08h with status %08b during the BIST", what, read_words[0], last_status));
+    spi_read(3'd2, 12'h010, 1);
+    if (last_status[0] !== 1'b1 || read_words[0] !== 32'h0)
+      fail($sformatf("%s: accumulation window read %08h with status %08b during the BIST", what, read_words[0], last_status));
+    events_seen &= ~(START_REJECTED | SEED_REJECTED);
+    reg_write(CTRL, START);
+    wait_events(START_REJECTED, 20us, {what, ": START_REJECTED during the BIST"});
+    reg_write(CH_BASE + CH_START, 32'h0);
+    reg_write(CH_BASE + CH_CTRL, 32'h1);
+    wait_events(32'h10000, 20us, {what, ": SEED_REJECTED during the BIST"});
+  endtask
+
+  task automatic bist_end_checks(input string what);
+    logic [31:0] value;
+    wait_events(BIST_DONE, 50us, {what, ": BIST_DONE"});
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS after the BIST"}, value, BIST_ACTIVE | MEM_LOST, MEM_LOST);
+    reg_write(CTRL, MEM_LOST_CLEAR);
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS after MEM_LOST_CLEAR"}, value, MEM_LOST, 32'h0);
+    events_seen &= ~BIST_DONE;
+  endtask
+
+  task automatic run_jtag();
+    logic [31:0] value;
+    logic [12:0] mbist;
+    power_up(1);
+    load_case("short");
+    stim_required = 1;
+    code_words_used = cfg(1)[13:5];
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    events_allowed = BIST_DONE | START_REJECTED | SEED_REJECTED;
+
+    // identification and bypass
+    jtag.idle(2);
+    check_idcode("after trst_n");
+    check_bypass(IR_BYPASS);
+    check_bypass(4'b0000);
+    check_bypass(4'b0010);
+    check_bypass(4'b0101);
+    check_bypass(4'b1001);
+    check_bypass(4'b1110);
+    jtag.scan_ir(IR_IDCODE, ir_captured);
+    check_idcode("IDCODE instruction");
+    jtag.scan_ir(IR_BYPASS, ir_captured);
+    jtag.reset_by_tms();
+    check_idcode("after five tms high");
+
+    // a march from idle
+    mbist_read(mbist);
+    expect_equal("MBIST before any start", {19'h0, mbist}, 32'h0);
+    mbist_start();
+    #2us;
+    check_bist_preemption("first march");
+    mbist_wait_pass("first march");
+    bist_end_checks("first march");
+
+    // a repeated march must not show the first result early
+    mbist_start();
+    jtag.scan_dr(13, 64'h0, jtag_out);
+    if (jtag_out[1:0] !== 2'b10)
+      fail($sformatf("MBIST %04h right after the second start, expected running without done", jtag_out[12:0]));
+    mbist_wait_pass("second march");
+    bist_end_checks("second march");
+
+    // a march during an untimed search with four channels tracking
+    load_code(code_words_used);
+    set_tracking();
+    run_search(0, "search 1");
+    check_list(0, "search 1");
+    seed_channels();
+    wait_block(last_seed_count() + 8);
+    reg_read(STATUS, value);
+    expect_bits("STATUS with four channels tracking", value, 32'hF000, 32'(seeded_mask) << 12);
+    set_search(1);
+    reg_write(CAPTURE_MODE, 32'h0);
+    start_search(START);
+    #100us;
+    reg_read(STATUS, value);
+    expect_bits("STATUS before the BIST", value, 32'h0F00, 32'(seeded_mask) << 8);
+    events_allowed |= SEARCH_ABORTED | (value & 32'h0F00);
+    events_seen &= ~CH_LOST_LOCK;
+    mbist_start();
+    wait_events(SEARCH_ABORTED | (value & 32'h0F00), 20us, "SEARCH_ABORTED and CH_LOST_LOCK of the channels in lock, by the BIST");
+    check_bist_preemption("DR-6 march during a search");
+    for (int c = 0; c < 4; c++) begin
+      reg_read(CH_BASE + 16 * c + CH_STATUS, value);
+      expect_bits($sformatf("channel %0d during the BIST", c), value, 32'h7, 32'h0);
+    end
+    mbist_wait_pass("DR-6 march during a search");
+    bist_end_checks("DR-6 march during a search");
+    reg_read(STATUS, value);
+    expect_bits("STATUS after the march", value, LIST_VALID | SEARCH_BUSY | 32'hFF00, LIST_VALID);
+    check_list(0, "list kept through the BIST");
+  endtask
+
+  // RESET HELPERS
+  // Waits for the edge of sample_clk that registers raw sample phase 0, then offset.
+  task automatic align_to_sample(input realtime offset_ns);
+    wait (source.raw_next[3:0] == 4'd1);
+    #(offset_ns);
+  endtask
+
+  task automatic expect_no_bist(input string what, input int reads = 3);
+    logic [31:0] value;
+    for (int n = 0; n < reads; n++) begin
+      reg_read(STATUS, value);
+      if (value[4] !== 1'b0 || last_status[2] !== 1'b0)
+        fail($sformatf("%s: the BIST runs (STATUS %08h, status byte %08b)", what, value, last_status));
+      if (n < reads - 1)
+        #10us;
+    end
+  endtask
+
+  // RUN: RESETS_CHIP (DR-7)
+  // rst_n alone, from a random TAP state, in mid-frame, in the first cycle after it,
+  // over every cycle of a FIFO transfer and of the BIST handshake, and after a BIST.
+  task automatic run_resets_chip();
+    int          bist_repeats;
+    int          early_marches;
+    logic [31:0] value;
+    logic [12:0] mbist;
+    int          steps;
+
+    // random start: no trst_n, the TAP left where it powered up
+    bist_repeats = 0;
+    early_marches = 0;
+    jtag.tms = 1'b0;
+    power_up(0);
+    load_case("short");
+    events_allowed = BIST_DONE;
+    expect_no_bist("rst_n from a random TAP state");
+    chip_reset(100ns);
+    #1us;
+    expect_no_bist("a second rst_n from a random TAP state");
+    jtag.reset_by_tms();
+    check_idcode("TAP after five tms high");
+
+    // a write frame cut by rst_n is ignored until spi_cs_n rises
+    reg_write(IRQ_MASK, 32'h1);
+    set_bytes(8'h00, FE_CTRL[7:0], 8'h00, 6);
+    spi.tx_bytes[5] = 8'h01;
+    spi.start(6, -1, 0);
+    #2420ns;
+    chip_reset(100ns, 0);
+    spi.silent = 1;
+    spi.finish();
+    expect_reg(FE_CTRL, 32'h0, "FE_CTRL written by a frame cut by rst_n");
+    expect_reg(IRQ_MASK, 32'h0, "IRQ_MASK after rst_n");
+
+    // a read frame across rst_n keeps miso at 0
+    set_bytes(8'h80, 8'h00, 8'h00, 7);
+    spi.start(7, -1, 0);
+    #1620ns;
+    chip_reset(100ns, 0);
+    spi.silent = 1;
+    spi.finish();
+
+    // a frame held from inside the reset is ignored
+    rst_n = 1'b0;
+    #50ns;
+    set_bytes(8'h00, IRQ_MASK[7:0], 8'hFF, 6);
+    spi.start(6, -1, 1);
+    #50ns;
+    rst_n = 1'b1;
+    spi.finish();
+    expect_reg(IRQ_MASK, 32'h0, "IRQ_MASK written by a frame begun in reset");
+
+    // a frame whose spi_cs_n falls before the third rising edge of clk after rst_n is ignored
+    chip_reset(100ns, 0);
+    repeat (2) @(posedge clk);
+    #1ns;
+    set_bytes(8'h00, IRQ_MASK[7:0], 8'h05, 6);
+    spi_raw(6, -1, 1);
+    expect_reg(IRQ_MASK, 32'h0, "IRQ_MASK written by a frame begun before the third clk edge after rst_n");
+    check_reset_values("after rst_n");
+
+    // and one that falls 100 ns after rst_n is accepted
+    chip_reset(100ns);
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    expect_reg(IRQ_MASK, ALL_EVENTS, "IRQ_MASK written 100 ns after rst_n");
+
+    // rst_n over every clk cycle of one decimated sample while the FIFO runs
+    steps = int'(16.0 * sample_period / clk_period) + 1;
+    for (int n = 0; n < steps; n++) begin
+      reg_write(FE_CTRL, 32'h1);
+      #5us;
+      if (n % 8 == 0)
+        check_live_count($sformatf("before rst_n at step %0d", n));
+      align_to_sample(real'(n) * clk_period + real'($urandom % 1000) / 1000.0);
+      chip_reset(100ns);
+      if (n % 8 == 4)
+        check_live_count($sformatf("after rst_n at step %0d, with the front end off", n));
+    end
+    reg_write(FE_CTRL, 32'h1);
+    #8us;
+    check_live_count("after the rst_n sweep");
+    reg_write(FE_CTRL, 32'h0);
+
+    // rst_n alone after a completed BIST neither restarts it nor clears its result
+    jtag.pulse_trst(100ns);
+    jtag.idle(2);
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    mbist_start();
+    mbist_wait_pass("march before rst_n");
+    bist_end_checks("march before rst_n");
+    chip_reset(100ns);
+    expect_no_bist("DR-7 rst_n after a BIST");
+    mbist_read(mbist);
+    expect_equal("MBIST after rst_n alone", {19'h0, mbist}, 32'h1FFD);
+
+    // rst_n during the readout shift leaves the shifted result alone
+    jtag.scan_ir(IR_MBIST, ir_captured);
+    fork
+      jtag.scan_dr(13, 64'h0, jtag_out);
+      begin
+        #700ns;
+        chip_reset(100ns);
+      end
+    join
+    expect_equal("DR-7 MBIST shifted across rst_n", jtag_out[31:0], 32'h1FFD);
+
+    // rst_n in the middle of a march: never a false pass. The reset drops the BIST select
+    // at once, next to a march access, and the macros see that change at their next clock
+    // edge, so the guard assertions rest until a later march runs.
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    mbist_start();
+    #40us;
+    $assertoff;
+    chip_reset(100ns);
+    expect_no_bist("DR-7 rst_n in a march");
+    for (int n = 0; n < 4; n++) begin
+      #60us;
+      mbist_read(mbist);
+      if (mbist[0] !== 1'b0)
+        fail($sformatf("MBIST %04h reports done after rst_n cut its march", mbist));
+    end
+
+    // rst_n over the BIST handshake, one step of two clk cycles at a time. A reset that ends
+    // within three tck periods of Update-DR may end before the request has crossed, and the
+    // march may then start after it; the first such march must run to a pass. A later
+    // reset must leave no march.
+    for (int n = 0; n < 50; n++) begin
+      realtime reset_end;
+      reset_end = real'(n) * 2.0 * clk_period + 100.0;
+      jtag.pulse_trst(100ns);
+      jtag.idle(1);
+      jtag.scan_ir(IR_MBIST, ir_captured);
+      fork
+        jtag.scan_dr(13, 64'h1, jtag_out);
+        begin
+          // Update-DR is the 17th rising edge of tck from the start of the scan
+          @(posedge tck);
+          repeat (16) @(posedge tck);
+          #(real'(n) * 2.0 * clk_period + real'($urandom % 1000) / 1000.0);
+          chip_reset(100ns);
+        end
+      join
+      #2us;
+      reg_read(STATUS, value);
+      if (value[4] !== 1'b0 && reset_end > 3.0 * tck_period) begin
+        bist_repeats++;
+        if (bist_repeats == 1)
+          fail($sformatf("rst_n %0d clk cycles into the BIST handshake: the BIST runs after it (STATUS %08h, repeats counted below)",
+                         2 * n, value));
+        chip_reset(100ns);
+      end else if (value[4] !== 1'b0 && early_marches == 0) begin
+        early_marches++;
+        reg_write(IRQ_MASK, ALL_EVENTS);
+        mbist_wait_pass($sformatf("march started after rst_n %0d clk cycles into the handshake", 2 * n));
+        bist_end_checks($sformatf("march started after rst_n %0d clk cycles into the handshake", 2 * n));
+        continue;
+      end else if (value[4] !== 1'b0)
+        chip_reset(100ns);
+      mbist_read(mbist);
+      if (mbist[0] !== 1'b0)
+        fail($sformatf("MBIST %04h reports done after rst_n %0d clk cycles into the handshake", mbist, 2 * n));
+    end
+    if (bist_repeats > 0)
+      fail($sformatf("the BIST ran after %0d of the resets that came after its request had crossed", bist_repeats));
+
+    // the chip after all of it: a clean BIST, then the short case from rst_n
+    jtag.pulse_trst(100ns);
+    jtag.idle(1);
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    mbist_start();
+    #2us;
+    $asserton;
+    mbist_wait_pass("march after the sweeps");
+    bist_end_checks("march after the sweeps");
+    chip_reset(100ns);
+    stim_required = 1;
+    setup_case("short");
+    run_search(0, "search after the resets");
+    check_list(0, "search after the resets");
+    check_acc(0, "search after the resets");
+  endtask
+
+  // RUN: RESETS_FE (DR-8)
+  // The front-end reset alone, over every cycle of a FIFO transfer, during tracking
+  // and captures; trst_n alone and over the BIST handshake; resets together.
+  bit agc_saw_reset_value;
+
+  always @(trx_agc)
+    if (fe_resetting && trx_agc === 5'd16)
+      agc_saw_reset_value = 1;
+
+  task automatic front_end_reset(input string what, input bit check = 1);
+    logic [31:0] value;
+    agc_check_steps({what, ": before it"});
+    fe_resetting = 1;
+    reg_write(CTRL, FE_RESET);
+    agc_restart(1027, 5'd16);
+    #1us;
+    fe_resetting = 0;
+    if (agc_enabled && trx_agc !== 5'd16) begin
+      agc_reset_misses++;
+      if (agc_reset_misses == 1)
+        fail($sformatf("%s: trx_agc %0d after a front-end reset with the AGC on, reset gain 16 (later cases counted at the end)",
+                       what, trx_agc));
+      agc_level = trx_agc;
+    end
+    if (check) begin
+      reg_read(STATUS, value);
+      expect_bits({what, ": FE_RESET_BUSY"}, value, FE_RESET_BUSY, 32'h0);
+    end
+  endtask
+
+  int fe_sweep_step;
+
+  // One front-end reset a step, its write ending one clk cycle later each time.
+  task automatic fe_reset_sweep(input longint stop_block);
+    int steps;
+    steps = int'(16.0 * sample_period / clk_period) + 1;
+    while (fe_sweep_step < steps && current_block() < stop_block) begin
+      align_to_sample(real'(fe_sweep_step) * clk_period + real'($urandom % 1000) / 1000.0);
+      front_end_reset($sformatf("front-end reset step %0d", fe_sweep_step), fe_sweep_step % 8 == 7);
+      if (fe_sweep_step % 8 == 7) begin
+        #3us;
+        check_live_count($sformatf("after front-end reset step %0d", fe_sweep_step));
+      end
+      fe_sweep_step++;
+    end
+  endtask
+
+  task automatic wait_bist_idle(input string what);
+    logic [31:0] value;
+    realtime deadline;
+    deadline = $realtime + 400us;
+    value = BIST_ACTIVE;
+    while (value[4] === 1'b1 && $realtime < deadline) begin
+      reg_read(STATUS, value);
+      if (value[4] === 1'b1)
+        #20us;
+    end
+    if (value[4] !== 1'b0)
+      fail({what, ": the BIST never ended"});
+  endtask
+
+  task automatic run_resets_fe();
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [12:0] mbist;
+    int          steps;
+    power_up(1);
+    setup_case("short");
+    stim_required = 1;
+    events_allowed = BIST_DONE;
+    set_tracking();
+    reg_write(AGC_CTRL, 32'h5);
+    reg_write(FE_CTRL, 32'h1);
+    #5us;
+
+    // alone: the gain word holds 16 in reset, the live count runs on
+    agc_saw_reset_value = 0;
+    reg_read(LIVE_COUNT, count_before);
+    front_end_reset("front-end reset alone");
+    if (!agc_saw_reset_value)
+      fail("trx_agc did not hold 16 during the front-end reset");
+    if (trx_agc !== 5'd5)
+      fail($sformatf("trx_agc %0d after the front-end reset, manual gain 5", trx_agc));
+    #5us;
+    check_live_count("live count across a front-end reset");
+
+    // The AGC climbs one step a window from here on, and every front-end reset below
+    // must take it back to 16 and restart its window.
+    reg_write(AGC_LIMITS, 32'h0FFF_0FFF);
+    reg_write(AGC_CTRL, 32'h105);
+
+    // over a FIFO transfer, as far as the capture of search 1 allows
+    fe_sweep_step = 0;
+    set_search(0);
+    fe_reset_sweep(longint'(cfg(23)) - 250);
+    run_search(0, "search 1 after front-end resets");
+    check_list(0, "search 1 after front-end resets");
+    check_acc(0, "search 1 after front-end resets");
+
+    // during tracking every channel is marked out of lock
+    seed_channels();
+    wait_block(last_seed_count() + 4);
+    reg_read(STATUS, value);
+    expect_bits("STATUS with the channels seeded", value, 32'hFF00, {16'h0, 4'(seeded_mask), 4'(seeded_mask), 8'h0});
+    events_allowed |= CH_LOST_LOCK;
+    events_seen &= ~CH_LOST_LOCK;
+    front_end_reset("DR-8 front-end reset during tracking");
+    wait_events(32'(seeded_mask) << 8, 20us, "CH_LOST_LOCK of every tracking channel");
+    reg_read(STATUS, value);
+    expect_bits("STATUS after a front-end reset during tracking", value, 32'hFF00, {16'h0, 4'(seeded_mask), 4'h0, 8'h0});
+
+    // a second reset long before the next dump finds no channel in lock, so raises nothing
+    events_allowed &= ~CH_LOST_LOCK;
+    front_end_reset("front-end reset with every channel out of lock");
+    #5us;
+    if (irq === 1'b1)
+      service_irq(value);
+    for (int c = 0; c < 4; c++)
+      reg_write(CH_BASE + 16 * c + CH_CTRL, 32'h2);
+    seeded_mask = 0;
+    reg_read(STATUS, value);
+    expect_bits("STATUS after STOP", value, 32'hFF00, 32'h0);
+    fe_reset_sweep(current_block() + 600);
+    if (fe_sweep_step < int'(16.0 * sample_period / clk_period) + 1)
+      fail($sformatf("front-end reset sweep reached only %0d steps", fe_sweep_step));
+
+    // a timed capture cut by a front-end reset ends late and keeps the list
+    release_stimulus();
+    events_allowed |= CAPTURE_LATE | SEARCH_ABORTED;
+    write_words[0] = 32'h1;
+    write_words[1] = 32'(current_block() + 30);
+    spi_write(3'd0, CAPTURE_MODE, 2);
+    start_search(START);
+    wait_block(current_block() + 200);
+    front_end_reset("front-end reset in a timed capture");
+    wait_events(CAPTURE_LATE | SEARCH_ABORTED, 20us, "CAPTURE_LATE with SEARCH_ABORTED after a front-end reset in a timed capture");
+    events_allowed &= ~(CAPTURE_LATE | SEARCH_ABORTED);
+    reg_read(STATUS, value);
+    expect_bits("STATUS after CAPTURE_LATE", value, SEARCH_BUSY | LIST_VALID, LIST_VALID);
+    check_list(0, "list kept after CAPTURE_LATE");
+
+    // START in the same write as the reset, then a reset in the untimed capture
+    reg_write(CAPTURE_MODE, 32'h0);
+    reg_write(SEARCH_L, 32'd104);
+    events_seen &= ~(SEARCH_DONE | CAPTURE_DONE);
+    agc_check_steps("START with a front-end reset");
+    fe_resetting = 1;
+    start_search(START | FE_RESET);
+    agc_restart(1027, 5'd16);
+    #2us;
+    fe_resetting = 0;
+    wait_block(current_block() + 150);
+    count_before = 32'(current_block());
+    front_end_reset("front-end reset in an untimed capture");
+    wait_events(SEARCH_DONE, 5ms, "SEARCH_DONE after a restarted capture");
+    reg_read(LIST_C1, value);
+    if (value <= count_before || value > count_before + 16)
+      fail($sformatf("C_1 %0d after a capture restarted by a front-end reset near count %0d", value, count_before));
+
+    // trst_n in the middle of an IDCODE shift, then an access in its first tck cycle
+    jtag.idle(2);
+    jtag.scan_ir(IR_BYPASS, ir_captured);
+    jtag.scan_ir(IR_IDCODE, ir_captured);
+    fork
+      jtag.scan_dr(32, 64'h0, jtag_out);
+      begin
+        #1200ns;
+        jtag.trst_n = 1'b0;
+      end
+    join
+    jtag.pulse_trst(100ns);
+    jtag.idle(1);
+    check_idcode("first access after trst_n");
+
+    // trst_n during a march clears the tck side only
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    mbist_start();
+    #20us;
+    jtag.pulse_trst(100ns);
+    jtag.idle(1);
+    mbist_read(mbist);
+    expect_equal("MBIST after trst_n in a march", {19'h0, mbist}, 32'h0);
+    reg_read(STATUS, value);
+    expect_bits("STATUS after trst_n in a march", value, BIST_ACTIVE, BIST_ACTIVE);
+    wait_bist_idle("march after trst_n");
+    bist_end_checks("march after trst_n");
+    mbist_read(mbist);
+    expect_equal("MBIST after a march whose start trst_n cleared", {19'h0, mbist}, 32'h0);
+
+    // trst_n over the tck side of the BIST handshake, one tck cycle a step
+    for (int n = 0; n < 7; n++) begin
+      jtag.scan_ir(IR_MBIST, ir_captured);
+      fork
+        jtag.scan_dr(13, 64'h1, jtag_out);
+        begin
+          @(posedge tck);
+          repeat (16) @(posedge tck);
+          #(real'(n) * tck_period + 20.0 + real'($urandom % 40));
+          jtag.trst_n = 1'b0;
+        end
+      join
+      #100ns;
+      jtag.pulse_trst(1.0);
+      jtag.idle(1);
+      mbist_read(mbist);
+      expect_equal($sformatf("MBIST after trst_n %0d tck into the handshake", n), {19'h0, mbist}, 32'h0);
+      wait_bist_idle($sformatf("trst_n %0d tck into the handshake", n));
+      mbist_read(mbist);
+      expect_equal($sformatf("MBIST once the march after trst_n step %0d ended", n), {19'h0, mbist}, 32'h0);
+      events_seen &= ~BIST_DONE;
+      reg_write(CTRL, MEM_LOST_CLEAR);
+    end
+    mbist_start();
+    mbist_wait_pass("march after the trst_n sweep");
+    bist_end_checks("march after the trst_n sweep");
+
+    // rst_n and trst_n together in a march, at their minimum length; the guard assertions
+    // rest from here, as no march follows to clear the cut select
+    mbist_start();
+    #20us;
+    $assertoff;
+    jtag.trst_n = 1'b0;
+    chip_reset(100ns);
+    jtag.pulse_trst(0.0);
+    jtag.idle(1);
+    check_idcode("after rst_n and trst_n together");
+    jtag.scan_ir(IR_MBIST, ir_captured);
+    jtag.scan_dr(13, 64'h0, jtag_out);
+    expect_equal("MBIST after rst_n and trst_n together", jtag_out[31:0], 32'h0);
+    expect_no_bist("after rst_n and trst_n together");
+    check_reset_values("after rst_n and trst_n together");
+
+    // rst_n over the front-end reset handshake
+    steps = 24;
+    for (int n = 0; n < steps; n++) begin
+      reg_write(FE_CTRL, 32'h1);
+      #4us;
+      fork
+        reg_write(CTRL, FE_RESET);
+        begin
+          // the write acts at the 48th rising edge of spi_sck; the sweep starts 50 ns before it
+          #(spi.setup_ns + 47.0 * (spi.low_ns + spi.high_ns) - 50.0 + real'(n) * 2.0 * clk_period +
+            real'($urandom % 1000) / 1000.0);
+          chip_reset(100ns);
+        end
+      join
+      #1us;
+      reg_read(STATUS, value);
+      expect_bits($sformatf("STATUS after rst_n %0d cycles into a front-end reset", 2 * n), value, 32'hFFFF7F, 32'h0);
+    end
+    reg_write(FE_CTRL, 32'h1);
+    #8us;
+    check_live_count("after rst_n over front-end resets");
+  endtask
+
+  // MAIN
+  initial begin
+    test_name = "none";
+    seed = 1;
+    errors = 0;
+    checks_on = 0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    events_seen = 32'h0;
+    events_allowed = 32'h0;
+    irq_mask_value = 32'h0;
+    irq_rise_edge = 0;
+    irq_rise_time = 0.0;
+    agc_expected = 5'd16;
+    agc_enabled = 0;
+    agc_violations = 0;
+    agc_level = 5'd16;
+    agc_direction = 0;
+    agc_first_end = 0;
+    agc_steps = 0;
+    agc_windows = 0;
+    agc_reset_misses = 0;
+    fe_resetting = 0;
+    seeded_mask = 0;
+    lock_threshold = 32'h0;
+    track_dumps = 0;
+    watchdog_ns = 40ms;
+    void'($value$plusargs("test=%s", test_name));
+    tck_running = (test_name == "jtag" || test_name == "resets_chip" || test_name == "resets_fe");
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    case (test_name)
+      "workload": watchdog_ns = 30ms;
+      default:    watchdog_ns = 12ms;
+    endcase
+    stim_required = 0;
+    capture_count = 0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload":    run_workload();
+      "short":       run_short();
+      "idle":        run_idle();
+      "track":       run_track();
+      "dwells":      run_dwells();
+      "resets_chip": run_resets_chip();
+      "resets_fe":   run_resets_fe();
+      "spi":         run_spi();
+      "jtag":        run_jtag();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Later work may run past the end of the case stimulus into noise.
+  task automatic release_stimulus();
+    if (source.past_end > 0 && stim_required)
+      fail($sformatf("the run went %0d raw samples past the end of the stimulus", source.past_end));
+    stim_required = 0;
+  endtask
+
+  task automatic finish_run();
+    int total;
+    if (source.past_end > 0 && stim_required)
+      fail($sformatf("the run went %0d raw samples past the end of the stimulus", source.past_end));
+    if (agc_violations > 1)
+      fail($sformatf("trx_agc left the manual gain %0d times in all", agc_violations));
+    if (agc_reset_misses > 1)
+      fail($sformatf("trx_agc missed the reset gain after %0d front-end resets with the AGC on", agc_reset_misses));
+    total = errors + spi.errors + jtag.errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+endmodule
