@@ -110,10 +110,21 @@ module bowsprit_core #(
   logic [4:0] agc_gray;
   logic [31:0] live_gray;
   logic fifo_pending;
+  logic fe_enable;
   logic push;
   logic [31:0] push_count;
   logic [3:0] push_i;
   logic [3:0] push_q;
+
+  // The front-end enable crosses into sample_clk, so it leaves a flop and never a gate
+  // that could glitch.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      fe_enable <= 1'b0;
+    end else begin
+      fe_enable <= search_busy | track_active | fe_on;
+    end
+  end
 
   frontend u_frontend (
     .sample_clk(sample_clk),
@@ -122,7 +133,7 @@ module bowsprit_core #(
     .trx_i(trx_i),
     .trx_q(trx_q),
     .trx_agc(trx_agc),
-    .fe_enable(search_busy | track_active | fe_on),
+    .fe_enable(fe_enable),
     .gate_enable(frontend_gate_enable),
     .fe_reset_req(fe_reset_req),
     .fe_reset_ack(fe_reset_ack),

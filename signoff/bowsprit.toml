@@ -107,3 +107,71 @@ reason = "the lockup latch where chain 0 passes from sample_clk to clk"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_mosi", "spi_cs_n"]
+reason = "the SPI pins are oversampled on clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample_fifo.write_gray", "u_core.u_sample_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_frontend.live_gray", "u_core.u_frontend.agc_gray"]
+reason = "the live count and the AGC gain cross in Gray code, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.fe_reset_req", "u_core.u_frontend.fe_reset_ack", "u_core.fe_enable"]
+reason = "front-end reset request and acknowledge, and the front-end enable, each a single flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.agc_enable", "u_core.u_regfile.agc_manual"]
+reason = "AGC enable and manual gain; the gain word is taken only after two equal synchronized samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.bist_start_req", "u_core.u_mbist.start_ack", "u_core.u_mbist.done"]
+reason = "four-phase BIST start handshake and the done level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_fifo.storage"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.fail"]
+reason = "fail flags, latched into tck flops on the rising edge of the synchronized done and stable while done is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_regfile.agc_high", "u_core.u_regfile.agc_low"]
+reason = "AGC limits, written only while the AGC is disabled, as the specification requires"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted asynchronously and released through one reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every reset_sync passes rst_n straight through, under the tester's control"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP reset; the TAP stays in Test-Logic-Reset while tms is high at the release, as IEEE 1149.1 requires"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by the tester for a whole test; selects the reset bypass"
