@@ -133,7 +133,11 @@ module snapshot_store (
               state <= CAPTURE_WAIT;
             end
           end else if (smp_valid & ~last_packed) begin
-            pack[8*byte_index +: 8] <= {smp_i, smp_q};
+            for (int b = 0; b < 8; b++) begin
+              if (byte_index == 3'(b)) begin
+                pack[8*b +: 8] <= {smp_i, smp_q};
+              end
+            end
             byte_index <= byte_index + 3'd1;
             if (byte_index == 3'd7) begin
               write_pending <= 1'b1;
