@@ -217,7 +217,7 @@ clean:
 # The README's test command. Sign-off's function checks run from the sources
 # alone; the model check regenerates the committed cases and compares them.
 SIGNOFF_CI_OUT = build/signoff/ci-function
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-function model-check unit-tests
 
