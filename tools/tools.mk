@@ -18,3 +18,9 @@ EQUIV_TIED_PORTS    = scan_out
 EQUIV_DROPPED_CELLS = bondpad_70x70 sg13g2_Corner $(IO_FILLERS)
 EQUIV_WALL_S        = 1200
 export EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_TIED_PORTS EQUIV_DROPPED_CELLS EQUIV_WALL_S
+
+# TOOL CHECK
+# CI stops here by name when a tool is missing.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
