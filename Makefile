@@ -221,7 +221,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-function model-check unit-tests
 
-ci: model-check signoff-function flow-ci own-checks own-checks-bad
+ci: tools-present model-check signoff-function flow-ci own-checks own-checks-bad
 
 model-check:
 	$(PYTHON) model/test_model.py
