@@ -4,6 +4,8 @@ SYNTH_DIR  = $(BUILD)/synth
 STAGE_DIR  = $(BUILD)/stages
 PYTHON    ?= python3
 
+.DEFAULT_GOAL := all
+
 include flow/settings.mk
 include tools/tools.mk
 
