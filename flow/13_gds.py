@@ -147,29 +147,73 @@ frame_box = frame.bbox()
 tiles = [pya.Box(x, y, min(x + tile, frame_box.right), min(y + tile, frame_box.top))
          for x in range(frame_box.left, frame_box.right, tile) for y in range(frame_box.bottom, frame_box.top, tile)]
 
-# name, layer, keep-out from cells or blocks, area kept clear, and the
-# shapes by width, height, pitches and keep-out from the layer's own shapes.
+# name, layer, keep-out from cells or blocks, area kept clear, the shapes by
+# width, height, pitches and keep-out from the layer's own shapes, and the
+# density that gap fill brings a tile up to.
 # Small squares and strips come nearer the wires, down to the kit's least
 # space, where the routing leaves only narrow gaps.
 metal_squares = [(4.0, 4.0, 5.2, 5.2, 1.0), (2.0, 2.0, 2.8, 2.8, 0.6),
                  (3.0, 1.0, 3.8, 1.8, 0.5), (1.0, 3.0, 1.8, 3.8, 0.5), (1.0, 1.0, 1.8, 1.8, 0.5)]
 fill_plan = [
-    ("Activ", 1, 1.5, outlines, [(3.4, 3.4, 5.0, 5.0, None)]),
-    ("GatPoly", 5, 1.5, outlines, [(1.4, 1.4, 3.0, 3.0, None)]),
-    ("Metal1", 8, 1.5, outlines, metal_squares),
-    ("Metal2", 10, 2.0, blocks, metal_squares),
-    ("Metal3", 30, 2.0, blocks, metal_squares),
-    ("Metal4", 50, 2.0, blocks, metal_squares),
-    ("Metal5", 67, 2.0, bond_pads, metal_squares),
-    ("TopMetal1", 126, 4.0, bond_pads, [(8.0, 8.0, 11.0, 11.0, 3.5)]),
-    ("TopMetal2", 134, 4.0, bond_pads, [(8.0, 8.0, 11.0, 11.0, 3.5)]),
+    ("Activ", 1, 1.5, outlines, [(3.4, 3.4, 5.0, 5.0, None)], None),
+    ("GatPoly", 5, 1.5, outlines, [(1.4, 1.4, 3.0, 3.0, None)], None),
+    ("Metal1", 8, 1.5, outlines, metal_squares, None),
+    ("Metal2", 10, 2.0, blocks, metal_squares, 0.32),
+    ("Metal3", 30, 2.0, blocks, metal_squares, 0.32),
+    ("Metal4", 50, 2.0, blocks, metal_squares, 0.32),
+    ("Metal5", 67, 2.0, bond_pads, metal_squares, None),
+    ("TopMetal1", 126, 4.0, bond_pads, [(8.0, 8.0, 11.0, 11.0, 3.5)], None),
+    ("TopMetal2", 134, 4.0, bond_pads, [(8.0, 8.0, 11.0, 11.0, 3.5)], None),
 ]
-for name, number, clearance, kept, squares_by_size in fill_plan:
+
+# GAP FILL
+# The squares miss the gaps of two or three free tracks between routed wires,
+# which left 800 um windows of the core under the kit's 25% on Metal2 to
+# Metal4. In a tile below its target, the free area 0.45 um from every wire
+# (the rule asks 0.42) is cut into pieces of at most 4.8 um, within the kit's
+# largest fill shape of 5 um, and evenly spread pieces are added up to the
+# target. They keep clear of the tile's edge and of the squares, so that no
+# two fill shapes merge.
+GAP_KEEP_OUT = 0.45
+GAP_CELL = 4.8
+GAP_PITCH = 5.2
+GAP_WIDTH = 0.2
+GAP_AREA = 0.2
+
+
+def drawn_area(number, box):
+    iterator = pya.RecursiveShapeIterator(layout, top, layer_of(layout, number, 0), box, True)
+    return (pya.Region(iterator) & pya.Region(box)).area()
+
+
+def gap_pieces(free, box, needed):
+    cells = pya.Region()
+    step = micron(GAP_PITCH)
+    size = micron(GAP_CELL)
+    for x in range(box.left - box.left % step, box.right, step):
+        for y in range(box.bottom - box.bottom % step, box.top, step):
+            cells.insert(pya.Box(x, y, x + size, y + size))
+    pieces = free & cells
+    half = micron(GAP_WIDTH / 2)
+    pieces = (pieces.sized(-half).sized(half) & free & cells).with_area(int(GAP_AREA / layout.dbu ** 2), None, False)
+    total = pieces.area()
+    if total <= needed:
+        return pieces
+    share = needed / total
+    chosen = pya.Region()
+    for index, polygon in enumerate(pieces.each()):
+        if int((index + 1) * share) > int(index * share):
+            chosen.insert(polygon)
+    return chosen
+
+
+for name, number, clearance, kept, squares_by_size, gap_target in fill_plan:
     target = top.shapes(layer_of(layout, number, 22))
     kept_clear = kept.sized(micron(clearance))
     skipped = block_cells | standard_cells if number == 8 else block_cells
     area = 0
     count = 0
+    gap_area = 0
     for box in tiles:
         base = (frame & pya.Region(box)) - kept_clear
         if base.is_empty():
@@ -185,7 +229,20 @@ for name, number, clearance, kept, squares_by_size in fill_plan:
             placed += squares
             area += squares.area()
             count += squares.count()
-    print(f"gds: {name} fill {count} squares, {area * layout.dbu ** 2 / 1e6:.3f} mm2, {time.time() - started:.0f} s")
+        if gap_target is None:
+            continue
+        needed = gap_target * box.area() - drawn_area(number, box) - placed.area()
+        if needed <= 0:
+            continue
+        inner = pya.Region(box.enlarged(-micron(0.2), -micron(0.2)))
+        free = (base & inner) - placed.sized(micron(0.3)) - taken.sized(micron(GAP_KEEP_OUT))
+        pieces = gap_pieces(free, box, needed)
+        target.insert(pieces)
+        gap_area += pieces.area()
+        area += pieces.area()
+        count += pieces.count()
+    print(f"gds: {name} fill {count} shapes, {area * layout.dbu ** 2 / 1e6:.3f} mm2"
+          f"{f', gaps {gap_area * layout.dbu ** 2 / 1e6:.3f} mm2' if gap_target else ''}, {time.time() - started:.0f} s")
 
 layout.write(output)
 print(f"gds: wrote {output}, {time.time() - started:.0f} s")

@@ -33,6 +33,26 @@ remove_io_rows
 place_io_terminals u_pad_*/pad
 global_connect
 
+# SIGNAL PORTS
+# The terminal placer gives each signal port a TopMetal2 box on the pad and
+# another on the bond pad. The router's checker takes no port of two boxes,
+# and no signal may run above Metal5, so each gets one Metal5 box over its
+# bond pad instead. The bond pad abuts the pad's pin, which joins them.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set bond_pad ""
+  foreach pin [[$port getNet] getITerms] {
+    if {[[[$pin getInst] getMaster] getName] eq "bondpad_70x70"} { set bond_pad [$pin getInst] }
+  }
+  if {$bond_pad eq ""} { stage_fail "port [$port getName] has no bond pad" }
+  foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+  set box [$bond_pad getBBox]
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin setPlacementStatus FIRM
+}
+
 # CHECKS
 # Every pad is placed, and no two pad cells abut without a filler, which some
 # supply pads need to stay within the rules.

@@ -52,7 +52,7 @@ ROUTE_SETTINGS = SHIFT_SDC CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_TRUNK_BUFFER CTS_PO
   KIT_DIR GDS_LAYER_MAP CELL_GDS FILL_TILE FAST_LIBS
 export $(ROUTE_SETTINGS)
 
-.PHONY: cts groute route finish gds eco check-insertion check-insertion-bad route-picture
+.PHONY: cts groute route finish gds eco check-insertion check-insertion-bad route-picture signoff
 
 # ROUTING STAGES
 # Each reads the database of the one before, in the order of this list.
@@ -141,3 +141,12 @@ route-picture: $(STAGE_DIR)/final.def
 	PICTURE_DEF=$(STAGE_DIR)/final.def PICTURE_PNG=$(BUILD)/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	@ls -l $(BUILD)/layout_routed.png
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks. Make
+# stops on a failing verdict, while an open one exits 0 as sign-off does.
+SIGNOFF_OUT   = build/signoff/full
+SIGNOFF_CORES = 8
+signoff: $(STAGE_DIR)/final.gds
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory own-checks check-insertion
