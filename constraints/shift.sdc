@@ -27,6 +27,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # The board loads every output with 10 pF, as the transceiver does.
 set_load 10.0 [all_outputs]
+# The JTAG header trace is shorter than the board loads of the other outputs.
+set_load 5.0 [get_ports tdo]
 set_max_fanout 8 [current_design]
 
 # The transceiver pads drive their 10 pF with edges near 3.8 ns at the slow
@@ -40,22 +42,20 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-source /opt/signoff/sdc.tcl
-
 # TRANSCEIVER PORT
-set sample_edge [at_mean_arrival sample_clk]
-set_input_delay {*}$sample_edge -max 25.0 [get_ports {trx_i[*] trx_q[*]}]
-set_input_delay {*}$sample_edge -min 0.0 [get_ports {trx_i[*] trx_q[*]}]
-set_output_delay {*}$sample_edge -max 25.0 [get_ports {trx_agc[*]}]
-set_output_delay {*}$sample_edge -min 0.0 [get_ports {trx_agc[*]}]
+# The budgets count from the clock at its pad, as the port limits require, so the
+# insertion delay is part of each port path.
+set_input_delay -clock sample_clk -max 25.0 [get_ports {trx_i[*] trx_q[*]}]
+set_input_delay -clock sample_clk -min 0.0 [get_ports {trx_i[*] trx_q[*]}]
+set_output_delay -clock sample_clk -max 25.0 [get_ports {trx_agc[*]}]
+set_output_delay -clock sample_clk -min 0.0 [get_ports {trx_agc[*]}]
 
 # JTAG
-set tck_edge [at_mean_arrival tck]
-set_input_delay {*}$tck_edge -max 40.0 [get_ports {tdi tms}]
-set_input_delay {*}$tck_edge -min 0.0 [get_ports {tdi tms}]
+set_input_delay -clock tck -max 40.0 [get_ports {tdi tms}]
+set_input_delay -clock tck -min 0.0 [get_ports {tdi tms}]
 # tdo is launched on the falling edge of tck, so its path has half a period.
-set_output_delay {*}$tck_edge -max 35.0 [get_ports tdo]
-set_output_delay {*}$tck_edge -min 0.0 [get_ports tdo]
+set_output_delay -clock tck -max 35.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # The TAP reset is asynchronous to tck. Its release is bounded to a fifth of
 # the tck period, and it has no hold check against any clock. The zero input
@@ -80,8 +80,7 @@ set_max_delay 8.695 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 set_false_path -hold -to [get_ports {spi_miso irq}]
 
 # SCAN PORT
-set shift_edge [at_mean_arrival clk]
-set_input_delay {*}$shift_edge -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$shift_edge -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$shift_edge -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$shift_edge -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]

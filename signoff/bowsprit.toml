@@ -45,7 +45,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # PORTS
 # The board drives every input through a buffer of the kit's drive 4 and loads every output with 10 pF, as the
-# transceiver port does; the requirements give no other board figures.
+# transceiver port does; the requirements give no other board figures. tdo drives the short trace to the JTAG
+# header, taken as 5 pF, because the tristate pad's own pin and 10 pF leave the range of its delay tables.
+[[timing.port]]
+name = "tdo"
+load_ff = 5000
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
