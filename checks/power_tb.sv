@@ -1,0 +1,135 @@
+// Top-level testbench wrapper that ends a run at its power window and follows the BIST at the pads.
+`timescale 1ns / 1ps
+
+module power_tb;
+
+  bowsprit_tb bench ();
+
+  // WINDOW
+  // The simulator writes the activity from the window's start to the end of the run,
+  // so the run ends at the window's end.
+  real window_from_ns;
+  real stop_ns;
+
+  initial begin
+    window_from_ns = -1.0;
+    stop_ns = 0.0;
+    void'($value$plusargs("window_from_ns=%f", window_from_ns));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
+    if (stop_ns > 0.0) begin
+      #(stop_ns);
+      $display("POWER stopped_ns %0.3f", $realtime);
+      $finish;
+    end
+  end
+
+  // MEMORY BIST SEEN AT THE PADS
+  // The TAP is followed from tck, tms, tdi and tdo. A march starts at Update-DR of
+  // the MBIST register with bit 0 shifted in high. It is done at the rise of irq
+  // (BIST_DONE, every event unmasked) that the next poll finds still high with the
+  // done bit set. Without such a rise the poll's own time is taken.
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+
+  typedef enum logic [3:0] {
+    RESET, IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t  tap_state;
+  logic [3:0]  ir_shift;
+  logic [3:0]  ir;
+  int          dr_bits;
+  logic        dr_first_in;
+  logic        dr_first_out;
+  int          marches_started;
+  int          marches_done;
+  bit          march_running;
+  realtime     irq_rise;
+  bit          irq_high_since_rise;
+
+  initial begin
+    tap_state = RESET;
+    ir = 4'b0001;
+    marches_started = 0;
+    marches_done = 0;
+    march_running = 0;
+    irq_rise = 0.0;
+    irq_high_since_rise = 0;
+  end
+
+  always @(negedge bench.trst_n) begin
+    tap_state <= RESET;
+    ir <= 4'b0001;
+  end
+
+  always @(posedge bench.irq) begin
+    irq_rise = $realtime;
+    irq_high_since_rise = 1;
+    if (window_from_ns >= 0.0 && $realtime >= window_from_ns - 1.0)
+      $display("POWER irq_rise_ns %0.3f", $realtime);
+  end
+
+  always @(negedge bench.irq)
+    irq_high_since_rise = 0;
+
+  always @(posedge bench.tck) begin
+    if (bench.trst_n === 1'b1) begin
+      case (tap_state)
+        SHIFT_IR: ir_shift <= {bench.tdi, ir_shift[3:1]};
+        SHIFT_DR: begin
+          if (dr_bits == 0) begin
+            dr_first_in <= bench.tdi;
+            dr_first_out <= bench.tdo;
+          end
+          dr_bits <= dr_bits + 1;
+        end
+        default: ;
+      endcase
+      case (tap_state)
+        RESET:      tap_state <= bench.tms ? RESET : IDLE;
+        IDLE:       tap_state <= bench.tms ? SELECT_DR : IDLE;
+        SELECT_DR:  tap_state <= bench.tms ? SELECT_IR : CAPTURE_DR;
+        CAPTURE_DR: tap_state <= bench.tms ? EXIT1_DR : SHIFT_DR;
+        SHIFT_DR:   tap_state <= bench.tms ? EXIT1_DR : SHIFT_DR;
+        EXIT1_DR:   tap_state <= bench.tms ? UPDATE_DR : PAUSE_DR;
+        PAUSE_DR:   tap_state <= bench.tms ? EXIT2_DR : PAUSE_DR;
+        EXIT2_DR:   tap_state <= bench.tms ? UPDATE_DR : SHIFT_DR;
+        UPDATE_DR:  tap_state <= bench.tms ? SELECT_DR : IDLE;
+        SELECT_IR:  tap_state <= bench.tms ? RESET : CAPTURE_IR;
+        CAPTURE_IR: tap_state <= bench.tms ? EXIT1_IR : SHIFT_IR;
+        SHIFT_IR:   tap_state <= bench.tms ? EXIT1_IR : SHIFT_IR;
+        EXIT1_IR:   tap_state <= bench.tms ? UPDATE_IR : PAUSE_IR;
+        PAUSE_IR:   tap_state <= bench.tms ? EXIT2_IR : PAUSE_IR;
+        EXIT2_IR:   tap_state <= bench.tms ? UPDATE_IR : SHIFT_IR;
+        UPDATE_IR:  tap_state <= bench.tms ? SELECT_DR : IDLE;
+      endcase
+      if (tap_state == RESET)
+        ir <= 4'b0001;
+      if (tap_state == CAPTURE_DR)
+        dr_bits <= 0;
+      if (tap_state == UPDATE_IR)
+        ir <= ir_shift;
+    end
+  end
+
+  // Update-DR and the poll's result are read on the falling edge, once the shift has settled.
+  always @(negedge bench.tck) begin
+    if (tap_state == UPDATE_DR && ir == IR_MBIST && dr_bits > 0) begin
+      if (march_running && dr_first_out === 1'b1) begin
+        march_running = 0;
+        marches_done++;
+        if (irq_high_since_rise && irq_rise > 0.0)
+          $display("POWER bist_done_ns %0d %0d irq", marches_done, longint'(irq_rise));
+        else
+          $display("POWER bist_done_ns %0d %0d poll", marches_done, longint'($realtime));
+      end
+      if (dr_first_in === 1'b1) begin
+        march_running = 1;
+        marches_started++;
+        irq_high_since_rise = 0;
+        $display("POWER bist_start_ns %0d %0d", marches_started, longint'($realtime));
+      end
+    end
+  end
+
+endmodule
