@@ -168,8 +168,9 @@ Second review of the plan
      - serious
      - ``L``, ``P``, ``O``, both slice words and the bin step are kept with the list and
        replaced only with it.
-     - ``test=short`` (search 2 changes the offset while the channels track); a seed after
-       a new search is configured is planned.
+     - ``test=track`` seeds two channels while a search with a new L, offset and slice
+       words runs, and checks their seeded frequency, rate and code index against the
+       settings kept with the old list.
    * - DR-23
      - A front-end reset during a capture leaves a spliced snapshot.
      - serious

@@ -15,6 +15,7 @@ module bowsprit_tb;
   localparam logic [11:0] CODE_PERIOD   = 12'h009;
   localparam logic [11:0] PHASE_OFFSET  = 12'h00A;
   localparam logic [11:0] SLICE0_FREQ   = 12'h00B;
+  localparam logic [11:0] SLICE1_FREQ   = 12'h00C;
   localparam logic [11:0] DWELLS        = 12'h00D;
   localparam logic [11:0] POWER_SHIFT   = 12'h00E;
   localparam logic [11:0] CODE_AID      = 12'h00F;
@@ -64,6 +65,9 @@ module bowsprit_tb;
   localparam int CH_START  = 1;
   localparam int CH_STATUS = 2;
   localparam int CH_DUMPS  = 3;
+  localparam int CH_FREQ   = 4;
+  localparam int CH_RATE   = 5;
+  localparam int CH_CODE   = 6;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST  = 4'b1000;
@@ -697,6 +701,90 @@ module bowsprit_tb;
   int          seeded_mask;
   logic [31:0] lock_threshold;
 
+  // Settings kept with a list, as the seed arithmetic takes them.
+  typedef struct {
+    logic [31:0] length;
+    logic [31:0] period;
+    logic [31:0] offset;
+    logic [31:0] freq0;
+    logic [31:0] freq1;
+    logic [31:0] c1;
+  } list_settings_t;
+
+  typedef struct {
+    logic [31:0] freq;
+    logic [31:0] rate;
+    logic [12:0] index;
+  } seed_t;
+
+  function automatic list_settings_t case_list(input int s);
+    list_settings_t kept;
+    kept.length = (s == 0) ? cfg(0) : cfg(20);
+    kept.period = cfg(1);
+    kept.offset = (s == 0) ? cfg(2) : cfg(30);
+    kept.freq0 = cfg(3);
+    kept.freq1 = cfg(4);
+    kept.c1 = c1_expected[s];
+    return kept;
+  endfunction
+
+  function automatic logic [31:0] seed_freq(input list_settings_t kept, input logic [31:0] hyp);
+    logic [31:0] length;
+    logic [31:0] bin_step;
+    logic [31:0] bin;
+    length = {kept.length[31:3], 3'd0};
+    bin_step = 32'h1000_0000 / length;
+    bin = {{28{hyp[11]}}, hyp[11:8]};
+    return (hyp[12] ? kept.freq1 : kept.freq0) + bin * bin_step;
+  endfunction
+
+  // Code Doppler over E samples, (E F CODE_AID + 2^55) >>> 56, in wide integers.
+  function automatic logic signed [127:0] seed_drift(input logic [31:0] elapsed, input logic [31:0] freq,
+                                                     input logic [15:0] code_aid);
+    logic signed [127:0] product;
+    product = $signed({{96{freq[31]}}, freq}) * $signed({96'd0, elapsed}) * $signed({112'd0, code_aid});
+    return (product + (128'sd1 <<< 55)) >>> 56;
+  endfunction
+
+  function automatic seed_t seed_expected(input list_settings_t kept, input logic [31:0] hyp,
+                                          input logic [31:0] start, input logic [15:0] code_aid);
+    seed_t seed;
+    logic [31:0] period;
+    logic [31:0] elapsed;
+    logic signed [127:0] index;
+    logic signed [127:0] rate;
+    period = {18'd0, kept.period[13:5], 5'd0};
+    seed.freq = seed_freq(kept, hyp);
+    elapsed = start - kept.c1;
+    index = $signed({96'd0, 32'((kept.offset[12:0] + hyp[7:0]) % period)}) + $signed({96'd0, elapsed}) +
+            seed_drift(elapsed, seed.freq, code_aid);
+    index = index % $signed({96'd0, period});
+    if (index < 0)
+      index += $signed({96'd0, period});
+    seed.index = 13'(index);
+    rate = ($signed({{96{seed.freq[31]}}, seed.freq}) * $signed({112'd0, code_aid})) >>> 24;
+    seed.rate = 32'(rate);
+    return seed;
+  endfunction
+
+  // Right after a seed has been taken the channel shows no dump, the seeded carrier
+  // word, rate and code index, and the entry with a miss count of 0.
+  task automatic check_seed_registers(input int c, input seed_t seed, input string what);
+    spi_read(3'd0, CH_BASE + 16 * c + CH_DUMPS, 4);
+    expect_equal($sformatf("%s: channel %0d CH_DUMPS after its seed", what, c), read_words[0], 32'h0);
+    expect_equal($sformatf("%s: channel %0d CH_FREQ after its seed", what, c), read_words[1], seed.freq);
+    expect_equal($sformatf("%s: channel %0d CH_RATE after its seed", what, c), read_words[2], seed.rate);
+    expect_equal($sformatf("%s: channel %0d CH_CODE after its seed", what, c), read_words[3], {19'd0, seed.index});
+  endtask
+
+  task automatic check_seed(input int c, input int entry, input seed_t seed, input string what);
+    logic [31:0] value;
+    check_seed_registers(c, seed, what);
+    reg_read(CH_BASE + 16 * c + CH_STATUS, value);
+    expect_bits($sformatf("%s: channel %0d CH_STATUS after its seed", what, c), value, 32'hFF72,
+                {16'h0, 5'd0, 3'(entry), 1'b0, 3'd0, 4'b0010});
+  endtask
+
   task automatic seed_channels();
     wait_block(cfg(29));
     for (int c = 0; c < 4; c++) begin
@@ -707,28 +795,42 @@ module bowsprit_tb;
       seeded_mask |= 1 << c;
     end
     lock_threshold = cfg(10);
-    for (int c = 0; c < 4; c++) begin
-      logic [31:0] value;
-      if (!seeded_mask[c])
-        continue;
-      reg_read(CH_BASE + 16 * c + CH_STATUS, value);
-      if (value[0] === 1'b0 && value[2] === 1'b0)
-        fail($sformatf("channel %0d neither armed nor running after its seed: CH_STATUS %08h", c, value));
-      expect_bits($sformatf("channel %0d entry", c), value, 32'hFF00, {16'h0, 5'd0, cfg(12 + c)[2:0], 8'h00});
-    end
+    for (int c = 0; c < 4; c++)
+      if (seeded_mask[c])
+        check_seed(c, int'(cfg(12 + c)), seed_expected(case_list(0), list_hyp[0][cfg(12 + c)], cfg(16 + c), cfg(7)),
+                   "case seed");
   endtask
 
-  // Compares the dump registers of channel c with the model, at whatever dump they hold.
+  // Dumps the model has published by the time the pads reach a sample. A dump whose last
+  // sample is M is published before sample M + 4 is used, so by the time sample M + 6
+  // is being formed, and never before sample M is complete.
+  function automatic int dumps_done(input int c, input longint block, input int margin);
+    int done;
+    done = 0;
+    for (int k = 0; k < track_dumps; k++)
+      if (longint'(track_status[2 * (c * track_dumps + k)]) + margin <= block)
+        done = k + 1;
+    return done;
+  endfunction
+
+  // Compares the dump registers of channel c with the model, at whatever dump they hold,
+  // and that dump with the time of the read.
   task automatic check_channel(input int c, output int dump, output bit in_lock, output bit modelled);
     logic [31:0] dumps_first;
     logic [31:0] dumps_again;
     logic [31:0] status_value;
     logic [31:0] expected_status;
     int          base;
+    longint      first_block;
+    longint      last_block;
+    int          fewest;
+    int          most;
     dump = -1;
     in_lock = 0;
     modelled = 0;
+    first_block = current_block();
     for (int attempt = 0; attempt < 3; attempt++) begin
+      first_block = current_block();
       spi_read(3'd0, CH_BASE + 16 * c + CH_DUMPS, 8);
       dumps_first = read_words[0];
       for (int n = 0; n < 8; n++)
@@ -738,11 +840,17 @@ module bowsprit_tb;
       if (dumps_again == dumps_first)
         break;
     end
+    last_block = current_block();
     if (dumps_again != dumps_first) begin
       fail($sformatf("channel %0d dump counter never held still", c));
       return;
     end
     dump = dumps_first;
+    fewest = dumps_done(c, first_block, 6);
+    most = dumps_done(c, last_block, 1);
+    if (dump < fewest || (most < track_dumps && dump > most))
+      fail($sformatf("channel %0d shows dump %0d while the pads went from sample %0d to %0d, the model expects %0d to %0d",
+                     c, dump, first_block, last_block, fewest, most));
     if (dump == 0 || dump > track_dumps)
       return;
     base = (c * track_dumps + dump - 1) * 8;
@@ -994,7 +1102,7 @@ module bowsprit_tb;
     return latest;
   endfunction
 
-  // The track run stops 400 samples after the last loss of lock the model predicts.
+  // The track run stops 150 samples after the last loss of lock the model predicts.
   function automatic longint tracking_end();
     longint last_loss;
     last_loss = -1;
@@ -1002,9 +1110,9 @@ module bowsprit_tb;
       for (int k = 0; k < track_dumps; k++)
         if (track_status[2 * (c * track_dumps + k) + 1][9] && longint'(track_status[2 * (c * track_dumps + k)]) > last_loss)
           last_loss = longint'(track_status[2 * (c * track_dumps + k)]);
-    if (last_loss < 0 || last_loss + 400 > last_dump_count() - 400)
+    if (last_loss < 0 || last_loss + 150 > last_dump_count() - 400)
       return last_dump_count() - 400;
-    return last_loss + 400;
+    return last_loss + 150;
   endfunction
 
   // RUN: IDLE (DR-5)
@@ -1034,8 +1142,9 @@ module bowsprit_tb;
     check_acc(0, "search after idle");
   endtask
 
-  // RUN: TRACK (DR-8)
+  // RUN: TRACK (DR-8, DR-22)
   // Tracking alone after an idle gap; the model's channel 3 loses its signal and its lock.
+  // Directed seeds follow once the model's part is checked.
   task automatic run_track();
     logic [31:0] value;
     power_up(1);
@@ -1068,6 +1177,191 @@ module bowsprit_tb;
     if (((events_seen >> 8) & 4'hF) != lost_expected)
       fail($sformatf("CH_LOST_LOCK seen for channels %04b, the model expects %04b",
                      (events_seen >> 8) & 4'hF, lost_expected[3:0]));
+
+    // The front end stays on while the channels stop and start below, so the AGC
+    // windows run on.
+    reg_write(FE_CTRL, 32'h1);
+    seeds_during_next_search();
+    late_seeds();
+    reseeds_over_pending_dumps();
+  endtask
+
+  // DIRECTED SEEDS
+  // An elapsed count E that puts E F CODE_AID just below a rounding step of the code
+  // Doppler, so that an error of one unit in F CODE_AID moves the seeded code index.
+  // With F CODE_AID = 2^z X, X odd, that is E X = 2^(55-z) - r modulo 2^(56-z) with
+  // r 2^z <= E.
+  function automatic logic [31:0] rounding_elapsed(input logic [31:0] freq, input logic [15:0] code_aid,
+                                                   input longint least);
+    logic signed [127:0] product;
+    longint unsigned odd;
+    longint unsigned inverse;
+    longint unsigned candidate;
+    longint unsigned modulus;
+    int zeros;
+    product = $signed({{96{freq[31]}}, freq}) * $signed({112'd0, code_aid});
+    if (product == 0)
+      return 32'h0;
+    zeros = 0;
+    while (product[zeros] == 1'b0)
+      zeros++;
+    modulus = 64'd1 << (56 - zeros);
+    odd = 64'(product >>> zeros);
+    inverse = odd;
+    repeat (6)
+      inverse = inverse * (64'd2 - odd * inverse);
+    for (longint r = 1; r <= 4096; r++) begin
+      candidate = (((64'd1 << (55 - zeros)) - 64'(r)) * inverse) & (modulus - 64'd1);
+      while (modulus <= 64'h8000_0000 && (candidate < 64'(least) || candidate < (64'(r) << zeros)))
+        candidate += modulus;
+      if (candidate >= 64'(least) && candidate >= (64'(r) << zeros) && candidate < 64'h7F00_0000)
+        return 32'(candidate);
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic bit drift_at_step(input logic [31:0] elapsed, input logic [31:0] freq, input logic [15:0] code_aid);
+    logic signed [127:0] product;
+    product = $signed({{96{freq[31]}}, freq}) * $signed({112'd0, code_aid});
+    return ((product * $signed({96'd0, elapsed}) + (128'sd1 <<< 55)) >>> 56) !=
+           (((product + 128'sd1) * $signed({96'd0, elapsed}) + (128'sd1 <<< 55)) >>> 56);
+  endfunction
+
+  // DR-22: a seed taken while the next search runs with other settings uses the
+  // settings kept with the list.
+  task automatic seeds_during_next_search();
+    list_settings_t kept;
+    seed_t          seed;
+    logic [31:0]    value;
+    logic [31:0]    elapsed;
+    logic [31:0]    start;
+    logic [31:0]    plain_start;
+    int             entry;
+    kept = case_list(0);
+
+    // the next search, configured with another length, offset and slice words
+    write_words[0] = kept.length + 32'd64;
+    spi_write(3'd0, SEARCH_L, 1);
+    write_words[0] = (kept.offset + 32'd517) % kept.period;
+    write_words[1] = kept.freq0 ^ 32'h0135_79BD;
+    write_words[2] = kept.freq1 + 32'h0246_8ACE;
+    spi_write(3'd0, PHASE_OFFSET, 3);
+    reg_write(CAPTURE_MODE, 32'h0);
+    events_allowed |= SEARCH_ABORTED;
+    start_search(START);
+    reg_read(STATUS, value);
+    expect_bits("DR-22 STATUS with the next search running", value, SEARCH_BUSY | LIST_VALID, SEARCH_BUSY | LIST_VALID);
+
+    // a seed at a rounding step of the code Doppler, from a list entry of negative bin
+    entry = 1;
+    elapsed = rounding_elapsed(seed_freq(kept, list_hyp[0][entry]), cfg(7), current_block() - longint'(kept.c1) + 4096);
+    if (elapsed == 32'h0)
+      fail("DR-22: no start count found at a rounding step of the code Doppler");
+    start = kept.c1 + elapsed;
+    if (!drift_at_step(elapsed, seed_freq(kept, list_hyp[0][entry]), cfg(7)))
+      fail($sformatf("DR-22: start count %08h does not sit at a rounding step", start));
+    reg_write(CH_BASE + 16 * 3 + CH_START, start);
+    reg_write(CH_BASE + 16 * 3 + CH_CTRL, {25'd0, 3'(entry), 4'b0001});
+
+    // and a plain one from an entry of positive bin
+    plain_start = 32'(current_block() + 3000);
+    reg_write(CH_BASE + 16 * 2 + CH_START, plain_start);
+    reg_write(CH_BASE + 16 * 2 + CH_CTRL, {25'd0, 3'd2, 4'b0001});
+    check_seed(3, entry, seed_expected(kept, list_hyp[0][entry], start, cfg(7)), "DR-22 seed at a rounding step");
+    check_seed(2, 2, seed_expected(kept, list_hyp[0][2], plain_start, cfg(7)), "DR-22 seed");
+    reg_read(STATUS, value);
+    expect_bits("DR-22 STATUS after the seeds", value, SEARCH_BUSY, SEARCH_BUSY);
+
+    // the aborted search leaves the list and its settings
+    reg_write(CTRL, ABORT);
+    wait_events(SEARCH_ABORTED, 20us, "DR-22 SEARCH_ABORTED");
+    check_list(0, "DR-22 list after the next search was aborted");
+    for (int c = 2; c < 4; c++)
+      reg_write(CH_BASE + 16 * c + CH_CTRL, 32'h2);
+    seeded_mask &= 4'b0011;
+  endtask
+
+  // A late seed raises SEED_LATE once and leaves its channel stopped.
+  task automatic late_seeds();
+    logic [31:0] value;
+    events_allowed |= SEED_LATE;
+    for (int c = 0; c < 4; c++) begin
+      events_seen &= ~SEED_LATE;
+      reg_write(CH_BASE + 16 * c + CH_START, 32'(current_block() - 64));
+      reg_write(CH_BASE + 16 * c + CH_CTRL, {25'd0, 3'(c), 4'b0001});
+      wait_events(32'h1000 << c, 20us, $sformatf("SEED_LATE of channel %0d", c));
+      #2us;
+      reg_read(IRQ_STATUS, value);
+      expect_bits($sformatf("IRQ_STATUS once SEED_LATE of channel %0d was cleared", c), value, SEED_LATE, 32'h0);
+      reg_read(CH_BASE + 16 * c + CH_STATUS, value);
+      expect_bits($sformatf("channel %0d CH_STATUS after a late seed", c), value, 32'h5, 32'h0);
+    end
+    events_allowed &= ~SEED_LATE;
+    seeded_mask = 0;
+  endtask
+
+  // A seed drops the pending dump of its channel. Channels 0 and 1 dump on the same
+  // samples and channel 3 one sample earlier, so the loop serves channel 1 after
+  // channel 0. Channel 1 is seeded again at a later point of that service each time,
+  // with LOCK_THRESH at its maximum, and a dropped dump leaves the new miss count at 0.
+  task automatic reseeds_over_pending_dumps();
+    logic [31:0] value;
+    longint      first_start;
+    longint      last_sample;
+    longint      next_start;
+    realtime     offset;
+    int          trials;
+    trials = 8;
+    events_allowed |= CH_LOST_LOCK;
+    write_words[0] = 32'd8;
+    write_words[1] = cfg(9);
+    write_words[2] = 32'h0;
+    spi_write(3'd0, TRACK_L, 3);
+    first_start = current_block() + 72;
+    for (int c = 0; c < 4; c++) begin
+      if (c == 2)
+        continue;
+      reg_write(CH_BASE + 16 * c + CH_START, 32'(first_start - ((c == 3) ? 1 : 0)));
+      reg_write(CH_BASE + 16 * c + CH_CTRL, {25'd0, 3'(c), 4'b0001});
+    end
+    reg_write(LOCK_THRESH, 32'hFFFF_FFFF);
+    next_start = first_start;
+    for (int trial = 0; trial < trials; trial++) begin
+      // the first dump of channel 1 after its last seed, in step with channel 0
+      last_sample = next_start + 7;
+      while (last_sample < current_block() + 20)
+        last_sample += 8;
+      next_start = last_sample + 33;
+      reg_write(CH_BASE + 16 + CH_START, 32'(next_start));
+
+      // the seed acts at the 48th rising edge of spi_sck, offset from the end of the dump's last sample
+      offset = real'(trial) * 12.0 * clk_period;
+      wait (source.raw_next >= 16 * (last_sample + 1) - 128);
+      #(128.0 * sample_period - spi.setup_ns - 47.0 * (spi.low_ns + spi.high_ns) + offset);
+      reg_write(CH_BASE + 16 + CH_CTRL, 32'h11);
+      reg_read(CH_BASE + 16 + CH_STATUS, value);
+      expect_bits($sformatf("channel 1 seeded %0d clk cycles after the end of a dump's last sample", trial * 12),
+                  value, 32'h77, 32'h06);
+      reg_read(CH_BASE + 16 + CH_DUMPS, value);
+      expect_equal($sformatf("channel 1 CH_DUMPS seeded %0d clk cycles after the end of a dump's last sample", trial * 12),
+                   value, 32'h0);
+      if (current_block() >= next_start)
+        fail($sformatf("the reads after seed %0d of channel 1 ran to its start", trial));
+    end
+
+    // stopped channels publish nothing more
+    for (int c = 0; c < 4; c++)
+      reg_write(CH_BASE + 16 * c + CH_CTRL, 32'h2);
+    seeded_mask = 0;
+    spi_read(3'd0, CH_BASE + CH_DUMPS, 1);
+    value = read_words[0];
+    wait_block(current_block() + 24);
+    spi_read(3'd0, CH_BASE + CH_DUMPS, 1);
+    expect_equal("channel 0 CH_DUMPS after STOP", read_words[0], value);
+    reg_read(STATUS, value);
+    expect_bits("STATUS after the channels stopped", value, 32'hFF01, 32'h0);
+    service_irq(value);
+    expect_bits("IRQ_STATUS after the seeds over pending dumps", value, ~CH_LOST_LOCK, 32'h0);
   endtask
 
   // RUN: DWELLS (DR-1, DR-9)
@@ -1439,6 +1733,9 @@ module bowsprit_tb;
     for (int c = 0; c < 4; c++) begin
       reg_read(CH_BASE + 16 * c + CH_STATUS, value);
       expect_bits($sformatf("channel %0d during the BIST", c), value, 32'h7, 32'h0);
+      if (seeded_mask[c])
+        check_seed_registers(c, seed_expected(case_list(0), list_hyp[0][cfg(12 + c)], cfg(16 + c), cfg(7)),
+                             "stopped by the BIST before its first dump");
     end
     mbist_wait_pass("DR-6 march during a search");
     bist_end_checks("DR-6 march during a search");
