@@ -2,10 +2,13 @@ include = "signoff/bowsprit.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/bowsprit.v"
-def = "build/flow/stages/final.def"
-gds = "build/flow/stages/final.gds"
+synth = "$flow/synth/bowsprit.v"
+def = "$flow/stages/final.def"
+gds = "$flow/stages/final.gds"
 
 # CORNERS
 [[corner]]
