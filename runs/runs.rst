@@ -43,3 +43,21 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 
      - 
      - 
+   * - full-signoff
+     - 25b46e3
+     - GDS, sealed and filled
+     - +1.025
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0 (drc pass)
+     - 2.77 (52%)
+   * - full-signoff, timing of the rebuild
+     - 379ceb7
+     - GDS, sealed and filled
+     - +0.778
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 
+     - 

@@ -1,0 +1,103 @@
+First full sign-off
+===================
+
+We ran the whole sign-off (``signoff run signoff/bowsprit.toml -j 8``) on the routed,
+sealed and filled layout of commit ``25b46e3`` (``NUM_PHASES = 24``), from a clean
+checkout of that commit. It started at 07:32 and was stopped after about 100 minutes
+with the gate-level checks still running. The checks below had reported by then.
+
+.. image:: layout.png
+   :width: 320
+   :alt: routed layout of commit 379ceb7
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit 25b46e3
+     - Commit 379ceb7 (timing only)
+   * - lock, design, size, structure
+     - pass
+     - 
+   * - bench (nine runs, 46 s)
+     - pass
+     - 
+   * - coverage
+     - pass (99.3% lines, 96.6% branches)
+     - 
+   * - placement, grid, antenna, macros
+     - pass
+     - 
+   * - equiv
+     - pass
+     - 
+   * - routing
+     - pass (6 of 6, no open, no short)
+     - 
+   * - drc, with density
+     - pass (3 of 3)
+     - 
+   * - lvs
+     - pass (27 of 27)
+     - 
+   * - parasitics, corners
+     - pass
+     - 
+   * - slack
+     - pass, setup +1.03 ns, hold +0.07 ns
+     - pass, setup +0.778 ns, hold +0.072 ns
+   * - clocks, constrained, exceptions
+     - pass
+     - pass
+   * - sdc
+     - fail: port delays against the mean clock arrival
+     - pass (31 of 31)
+   * - electrical
+     - fail: ``tdo`` pad pin at 10.25 pF
+     - pass (28 of 28)
+   * - crossings
+     - fail: reset/rst_n
+     - fail: reset/rst_n
+   * - gatesim, power, ir, rtl, mutants, goals, record
+     - not finished
+     - not run
+
+Lines from the reports::
+
+    PASS  slack        63 of 63 items passed, 848 s
+    PASS  drc          3 of 3 items passed, 1735 s
+            note: not counted: 693 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  lvs          27 of 27 items passed, 3114 s
+    FAIL  sdc          25 of 31 items passed, 1468 s
+            fail input_delay/func: tdi, tms: [1.349, 41.35] ns against the pin edge at slow_1p08V_125C (min at most 0, max at least 40)
+    FAIL  electrical   19 of 28 items passed, 844 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_tdo/pad 1.025e+04 fF (at most 1e+04)
+    FAIL  crossings    16 of 17 items passed, 204 s
+            fail reset/rst_n: ... stage 1 of 2 (u_core.u_mbist.bist_en[0]) must feed one flip-flop of its own clock ...
+
+Causes and fixes
+----------------
+
+The SDC wrote the transceiver, JTAG and scan port delays against the mean clock arrival
+at the registers, while the locked port limits count from the clock at its pad. After the
+tree this added the insertion (1.35 to 1.55 ns) to each budget. Commit ``379ceb7`` writes
+the delays against the clock alone. The ``tdo`` pad's own pin and the assumed 10 pF board
+load went past its delay tables; the requirements give no ``tdo`` load, and we now take
+5 pF for the JTAG header trace. The timing checks on the layout rebuilt from ``379ceb7``
+pass: sdc, electrical, slack, clocks, constrained and exceptions.
+
+The reset crossing fails because func and bist leave ``test_mode`` free, so the bypass in
+every ``reset_sync`` joins the raw ``rst_n`` to about 7,250 clears. Holding ``test_mode``
+and ``scan_en`` at 0 by case analysis in those modes is the next change; it reruns the
+whole flow and was not made in this run.
+
+The gate-level runs are the bottleneck. By the stop, the final netlist had passed the
+idle, short, track and two of the dwells starts, and each of the four workload starts
+(24 ms simulated) was still running after 40 minutes. Power and IR drop need that
+workload's activity, so they were not reached either.
+
+Not run: the synthesized netlist's gate-level runs, the mutant and rtl checks of this run
+(the mutant check passes in CI: 27 of 30 and 16 of 20 in control logic), goals and record.
