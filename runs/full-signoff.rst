@@ -89,10 +89,14 @@ load went past its delay tables; the requirements give no ``tdo`` load, and we n
 5 pF for the JTAG header trace. The timing checks on the layout rebuilt from ``379ceb7``
 pass: sdc, electrical, slack, clocks, constrained and exceptions.
 
-The reset crossing fails because func and bist leave ``test_mode`` free, so the bypass in
-every ``reset_sync`` joins the raw ``rst_n`` to about 7,250 clears. Holding ``test_mode``
-and ``scan_en`` at 0 by case analysis in those modes is the next change; it reruns the
-whole flow and was not made in this run.
+The reset crossing check takes about 7,250 flops (``u_core.fe_enable``, the channels'
+``code_addr`` and others) as first stages of a synchronizer that the raw ``rst_n``
+reaches, and fails them because each feeds more than one flop. We first read it as the
+``reset_sync`` bypass left open by a free ``test_mode``, but holding ``test_mode`` and
+``scan_en`` at 0 in func, tried on the layout of ``379ceb7``, gave the same failure, so
+that change was not kept. The cause is not yet found; the bist failures of the first run
+were on the macros' BIST select registers, which the case analysis on ``A_BIST_EN`` cut
+off, and that case analysis is gone since ``379ceb7``.
 
 The gate-level runs are the bottleneck. By the stop, the final netlist had passed the
 idle, short, track and two of the dwells starts, and each of the four workload starts
