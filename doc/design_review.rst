@@ -96,14 +96,16 @@ Findings on the plan
      - Metal5 stripes cannot reach the supply bars of macros turned by 90 degrees.
      - serious
      - A macro grid for each orientation, TopMetal1 with via stacks on R90 and R270.
-     - The flow's supply check in CI and sign-off's grid and macros checks.
+     - The flow's supply check in CI (``flow-ci-bad`` drops a supply pin and fails) and
+       sign-off's grid and macros checks, which pass.
    * - DR-13
      - March C- on all eleven macros at once draws about 66 mW, against 37 mW at full
        load.
      - serious
      - At most two 512x64 macros march at once.
-     - BIST power against full load by the project's power script (planned with the
-       routed netlist).
+     - The own power check on the routed netlist (``checks/power.py``): BIST macro power
+       reads 16.6 mW against 0.76 mW at full load, but the macros' views count access
+       energy only under enable conditions, so the comparison is not settled.
    * - DR-14
      - Centred macro pairs leave 21 um where a 40 um halo is needed.
      - serious
@@ -113,23 +115,23 @@ Findings on the plan
      - SRAM address hold reaches 1.38 ns at slow-corner clock slews.
      - minor
      - Macros clocked about 1.1 ns ahead of their logic.
-     - Hold at both corners in sign-off (planned with the clock tree).
+     - Sign-off's slack check: hold +0.072 ns at the fast corner, with the macros
+       clocked 1.0 ns ahead of their logic at the slow corner.
    * - DR-16
      - 1.6% drop at full load is exactly 2% at 1.25 times it, with no margin.
      - minor
      - Grid designed for 1.4%.
-     - Sign-off's ir check (planned with routing).
+     - Sign-off's ir check, not reached in the first full run.
    * - DR-17
      - A code-window bit reaches about 48 pins against the fan-out limit of 8.
      - minor
      - Copies in the RTL and buffer trees.
-     - Sign-off's electrical check.
+     - Sign-off's electrical check, which passes with a fanout limit of 8.
    * - DR-18
      - TAP flops cannot shift at 20 MHz with the chains.
      - minor
      - The TAP is left off the chains.
-     - The scan shift simulation, which lists each chain's flops (planned with scan
-       stitching).
+     - ``make check-scan`` traces and shifts every chain and finds no TAP flop on any.
    * - DR-19
      - At 10 MHz only five or six ``clk`` edges remain for a window read.
      - minor
