@@ -98,10 +98,18 @@ that change was not kept. The cause is not yet found; the bist failures of the f
 were on the macros' BIST select registers, which the case analysis on ``A_BIST_EN`` cut
 off, and that case analysis is gone since ``379ceb7``.
 
-The gate-level runs are the bottleneck. By the stop, the final netlist had passed the
-idle, short, track and two of the dwells starts, and each of the four workload starts
-(24 ms simulated) was still running after 40 minutes. Power and IR drop need that
-workload's activity, so they were not reached either.
+The gate-level runs are the bottleneck: a workload start (24 ms simulated) takes over
+40 minutes. By the stop, 35 of the 36 runs on the synthesized netlist had passed, the
+jtag run's marches among them, and 26 of the 27 ended runs on the final netlist. The one
+failure on each netlist is ``test=resets_chip`` from the all-ones start::
+
+    BENCH FAIL: 5981.744 ns resets_chip: rst_n from a random TAP state: the BIST runs (STATUS 00000010, status byte 10100100)
+
+From all ones the TAP's side of the start handshake, which only ``trst_n`` clears, holds
+a pending start, and the march runs after ``rst_n``. The specification has the board
+assert ``trst_n`` at power-up, but it also says that no random TAP state starts a march,
+so this is a fault of the TAP's handshake for the next RTL change. Power and IR drop need
+the workload's activity run, which had not ended either.
 
 Not run: the synthesized netlist's gate-level runs, the mutant and rtl checks of this run
 (the mutant check passes in CI: 27 of 30 and 16 of 20 in control logic), goals and record.
