@@ -48,7 +48,9 @@ synchronous pair. There are no generated clocks. Rate changes use clock enables.
 * bist: the TAP has started the memory BIST, ``clk`` runs at 115 MHz and every macro
   has its BIST port selected.
 * shift: ``test_mode`` and ``scan_en`` are high. Every ``reset_sync`` passes ``rst_n``
-  straight through and every ``clock_gate`` is open.
+  straight through and every ``clock_gate`` is open. The bypass is a kit mux cell
+  (``sg13g2_mux2_1``), so that synthesis cannot merge ``rst_n`` into the released
+  reset of the functional path.
 
 Pattern generation must pulse only one of ``clk`` and ``sample_clk`` in each capture
 cycle and hold the other still, because the paths from ``sample_fifo`` storage into the
@@ -530,9 +532,10 @@ marches at most two 512x64 macros at once, together with the small ones, in four
 comparator and a sticky fail flag. A run takes about 21,000 cycles.
 
 The start crosses from ``tck`` to ``clk`` as a four-phase request and acknowledge. The
-``clk`` side detects a request by its rising edge, and its detector takes the
-synchronized request as already seen when it leaves reset, so neither a random TAP
-state nor ``rst_n`` alone starts a march. At each start the ``clk`` side clears its done
+``tck`` side raises the request only in the Update-DR state that starts the march and
+holds no other record of a start to come. The ``clk`` side detects a request by its
+rising edge, and its detector takes the synchronized request as already seen when it
+leaves reset, so neither a random TAP state nor ``rst_n`` alone starts a march. At each start the ``clk`` side clears its done
 flag and every fail flag. The ``tck`` side clears its done bit and results when it
 issues the start, and accepts a done only after the start was acknowledged and the
 synchronized done was seen low. It latches the results on the rising edge of the

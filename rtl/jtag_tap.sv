@@ -96,7 +96,6 @@ module jtag_tap
   logic ack_sync;
   logic done_sync;
   logic done_previous;
-  logic request_pending;
   logic acknowledged;
   logic done_low_seen;
   logic bist_running;
@@ -113,7 +112,6 @@ module jtag_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_previous <= 1'b0;
-      request_pending <= 1'b0;
       bist_start_req <= 1'b0;
       acknowledged <= 1'b0;
       done_low_seen <= 1'b0;
@@ -122,7 +120,6 @@ module jtag_tap
       bist_pass <= 11'd0;
     end else if (state == TEST_LOGIC_RESET) begin
       done_previous <= 1'b0;
-      request_pending <= 1'b0;
       bist_start_req <= 1'b0;
       acknowledged <= 1'b0;
       done_low_seen <= 1'b0;
@@ -132,18 +129,13 @@ module jtag_tap
     end else begin
       done_previous <= done_sync;
       if (start_command) begin
-        request_pending <= 1'b1;
+        bist_start_req <= 1'b1;
         acknowledged <= 1'b0;
         done_low_seen <= 1'b0;
         bist_running <= 1'b1;
         bist_done_seen <= 1'b0;
         bist_pass <= 11'd0;
       end else begin
-        // a new request waits for the previous acknowledge to fall
-        if (request_pending && !ack_sync) begin
-          request_pending <= 1'b0;
-          bist_start_req <= 1'b1;
-        end
         if (bist_start_req && ack_sync) begin
           bist_start_req <= 1'b0;
           acknowledged <= 1'b1;

@@ -19,7 +19,15 @@ module reset_sync (
     end
   end
 
-  // scan takes the pad reset directly
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // SCAN BYPASS
+  // A kit mux keeps the pad reset off the functional path. Written as logic,
+  // synthesis adds the consensus term rst_n & stage2, which no case analysis
+  // on test_mode removes, and the raw reset then reaches every clear.
+  sg13g2_mux2_1 u_bypass (
+    .X(rst_sync_n),
+    .A0(stage2),
+    .A1(rst_n),
+    .S(test_mode)
+  );
 
 endmodule
