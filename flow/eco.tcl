@@ -15,6 +15,50 @@ foreach instance [$block getInsts] {
   dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
 global_route -start_incremental
+
+# ROUTER MARKERS
+# A marker's nets lose their wires, and so do the nets on macro pins within
+# reach of it, so that the router finds another way to the crowded pin row.
+proc unroute_markers {report reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set marked {}
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} { stage_fail "marker net $source is not in the block" }
+      dict set marked [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        foreach neighbour [$inst getITerms] {
+          set pin_net [$neighbour getNet]
+          if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} continue
+          set pin [$neighbour getBBox]
+          if {[$pin xMax] >= [lindex $box 0] - $reach && [$pin xMin] <= [lindex $box 2] + $reach &&
+              [$pin yMax] >= [lindex $box 1] - $reach && [$pin yMin] <= [lindex $box 3] + $reach} {
+            dict set marked [$pin_net getName] $pin_net
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict values $marked] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  return [dict keys $marked]
+}
+
+set marked [unroute_markers [stage_path 12_finish_drc.rpt] 3]
+puts "eco: [llength $marked] nets at router markers unrouted"
+
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -35,9 +79,23 @@ global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $held] held in place"
 
 # ROUTE AND FILL AGAIN
+# The macro pins at the markers lie off the cell grid's tracks, so the nets
+# there go first and may leave the tracks to reach them.
 detailed_route -output_drc [stage_path eco_drc.rpt] -or_seed $::env(ROUTE_SEED) \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+  -first_nets $marked -spread_off_track
+
+# Markers that this route leaves are cleared in further rounds, each with a
+# wider reach and another seed of the router.
+for {set round 1} {$round <= 3 && [router_violations [stage_path eco_drc.rpt]]} {incr round} {
+  set marked [unroute_markers [stage_path eco_drc.rpt] [expr {3 + 5 * $round}]]
+  puts "eco: marker round $round, [llength $marked] nets unrouted"
+  detailed_route -output_drc [stage_path eco_drc.rpt] -or_seed [expr {$::env(ROUTE_SEED) + $round}] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+    -first_nets $marked -spread_off_track
+}
 set violations [check_antennas]
 if {$violations} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)

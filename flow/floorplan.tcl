@@ -42,6 +42,17 @@ while {$rest} {
 set step [expr {$width_steps * $height_steps / $divisor / 100.0}]
 set side [expr {ceil($side / $step) * $step}]
 
+# The frozen RTL fixes the core. The side derived above from this netlist
+# is only printed against it.
+set derived_side $side
+if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
+  set side $::env(CORE_SIDE)
+  if {abs($side / $step - round($side / $step)) > 1e-6} {
+    puts "STAGE FAIL: CORE_SIDE $side um is not a multiple of $step um"
+    exit 1
+  }
+}
+
 # DIE
 # Pad ring depth: pad, bond pad and seal-ring space outside it, and the gap
 # to the core for the supply ring and the pad wires.
@@ -53,8 +64,8 @@ initialize_floorplan -die_area [list 0 0 $die $die] \
   -core_area [list $ring $ring [expr {$ring + $side}] [expr {$ring + $side}]] \
   -site $::env(SITE)
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f um square, die %.2f um" \
-  $cell_area $macro_area $side $die]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f um square (%.2f um from this netlist), die %.2f um" \
+  $cell_area $macro_area $side $derived_side $die]
 
 # TRACKS
 # Metal1 to Metal5 on the cells' own grid, which the kit's tracks miss.

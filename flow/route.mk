@@ -52,7 +52,8 @@ ROUTE_SETTINGS = SHIFT_SDC CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_TRUNK_BUFFER CTS_PO
   KIT_DIR GDS_LAYER_MAP CELL_GDS FILL_TILE FAST_LIBS
 export $(ROUTE_SETTINGS)
 
-.PHONY: cts groute route finish gds eco check-insertion check-insertion-bad route-picture signoff
+.PHONY: cts groute route finish gds eco check-insertion check-insertion-bad route-picture signoff \
+  check-power check-power-bad
 
 # ROUTING STAGES
 # Each reads the database of the one before, in the order of this list.
@@ -89,8 +90,8 @@ endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_rule,$(stage))))
 
 # FINAL VIEWS
-# The DEF and netlist of the finish stage, or of the ECO once it is needed.
-FINAL_STAGE ?= 12_finish
+# The DEF and netlist of the ECO round on the finished database.
+FINAL_STAGE ?= eco
 $(STAGE_DIR)/final.def: $(STAGE_DIR)/$(FINAL_STAGE).odb
 	cp $(STAGE_DIR)/$(FINAL_STAGE).def $@
 	cp $(STAGE_DIR)/$(FINAL_STAGE).v $(STAGE_DIR)/final.v
@@ -145,8 +146,22 @@ route-picture: $(STAGE_DIR)/final.def
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks. Make
 # stops on a failing verdict, while an open one exits 0 as sign-off does.
-SIGNOFF_OUT   = build/signoff/full
-SIGNOFF_CORES = 8
+# --record renews runs/signoff.csv, which a change of figures must commit.
+SIGNOFF_OUT    = build/signoff/full
+SIGNOFF_CORES  = 8
+SIGNOFF_RECORD ?=
 signoff: $(STAGE_DIR)/final.gds
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory own-checks check-insertion
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion check-power
+
+# POWER
+# Each workload's power on the final netlist with extracted parasitics, and
+# a limit that no layout meets, which the check must fail.
+POWER_THREADS = 4
+check-power: $(STAGE_DIR)/final.def
+	$(PYTHON) checks/power.py --netlist $(STAGE_DIR)/final.v --def $(STAGE_DIR)/final.def \
+	  --work $(CHECKS)/power --threads $(POWER_THREADS)
+
+check-power-bad: $(STAGE_DIR)/final.def
+	! $(PYTHON) checks/power.py --netlist $(STAGE_DIR)/final.v --def $(STAGE_DIR)/final.def \
+	  --work $(CHECKS)/power --threads $(POWER_THREADS) --reuse --idle-limit-pct 1

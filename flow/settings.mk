@@ -28,6 +28,9 @@ TIE_LOW_CELL    = sg13g2_tielo L_LO
 # at CORE_UTILIZATION.
 CORE_UTILIZATION  = 0.52
 CELL_AREA_GROWTH  = 1.25
+# Frozen with the RTL: the side that the sizing above gave for the netlist
+# of the frozen RTL, in whole steps of the site grid.
+CORE_SIDE         = 2298.24
 SITE              = CoreSite
 PAD_RING_GAP      = 60
 IO_BONDPAD_SIZE   = 70
