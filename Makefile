@@ -248,14 +248,19 @@ CHECKS = build/checks
 own-checks: check-scan check-xprop check-gating
 own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad
 
+# CI checks the stitched placement and the synthesized netlist; make signoff
+# gives the final netlist to all three.
+SCAN_NETLIST  ?= $(STAGE_DIR)/8_detail.v
+CHECK_NETLIST ?= $(NETLIST)
+
 check-scan: $(STAGE_DIR)/8_detail.odb
-	$(PYTHON) checks/scan_shift.py $(STAGE_DIR)/8_detail.v
+	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST)
 
 check-xprop: $(NETLIST)
-	$(PYTHON) checks/xprop.py $(NETLIST)
+	$(PYTHON) checks/xprop.py $(CHECK_NETLIST)
 
 check-gating: $(NETLIST)
-	$(PYTHON) checks/clock_gating.py $(NETLIST)
+	$(PYTHON) checks/clock_gating.py $(CHECK_NETLIST)
 
 check-scan-bad: $(STAGE_DIR)/8_detail.odb
 	@mkdir -p $(CHECKS)/bad

@@ -564,9 +564,14 @@ Floorplan
 
 The core is square and is sized from the synthesized standard-cell area for 52%
 utilization, counting standard cells without fill and the macros. Scan, the clock
-trees and timing repair add to the cells after synthesis, so the flow multiplies the
-synthesized area by 1.25 before it sizes the core, and rounds the side up to whole rows
-and site columns (30.24 um steps). The side is fixed at RTL freeze.
+trees and timing repair add to the cells after synthesis, so the sizing multiplies the
+synthesized area by 1.25, and rounds the side up to whole rows and site columns
+(30.24 um steps).
+
+The RTL is frozen at commit ``abd0428``. The core and die below are derived from the
+netlist of that RTL and are fixed in the flow settings (``CORE_SIDE``), so that later
+netlists keep the floorplan. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -575,16 +580,16 @@ and site columns (30.24 um steps). The side is fixed at RTL freeze.
      - Value
      - From
    * - synthesized standard cells
-     - 1.033 mm2
-     - synthesis at ``NUM_PHASES = 24``
+     - 1.034 mm2 (56,639 cells, 53,616 without buffers, ties, pads and macros)
+     - synthesis of the frozen RTL at ``NUM_PHASES = 24``
    * - macros
      - 1.410 mm2
      - eleven macros of the memory table
    * - placed area at 52%
-     - (1.033 x 1.25 + 1.410) / 0.52 = 5.19 mm2
+     - (1.034 x 1.25 + 1.410) / 0.52 = 5.20 mm2
      - 
    * - core side
-     - 2,298.24 um (76 steps)
+     - 2,298.24 um (76 steps; 2,279.7 um before rounding)
      - square root, rounded up
    * - pad ring on each side
      - 393.12 um
@@ -593,8 +598,8 @@ and site columns (30.24 um steps). The side is fixed at RTL freeze.
      - 3,084.48 um
      - core plus two rings
 
-The figures are those of the synthesis run in ``runs/first-synthesis.rst`` and move with
-the netlist until the freeze.
+The routed layout of the frozen RTL holds 1.381 mm2 of standard cells without fill, a
+growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signoff-2.rst``).
 
 * The eight 512x64 macros stand two to an edge, flush with the core, pins facing inward,
   in a pinwheel. Each pair is butted into one corner and the two macros of a pair leave

@@ -152,7 +152,8 @@ SIGNOFF_CORES  = 8
 SIGNOFF_RECORD ?=
 signoff: $(STAGE_DIR)/final.gds
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion check-power
+	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion check-power \
+	  SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
 
 # POWER
 # Each workload's power on the final netlist with extracted parasitics, and

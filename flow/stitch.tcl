@@ -49,6 +49,24 @@ proc output_net {inst} {
   return $net
 }
 
+# A pin that a tie cell holds through any buffers and inverters.
+proc held_constant {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return 1 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+proc good_chain_end {inst} {
+  return [expr {![is_first_stage $inst] && ![held_constant [$inst findITerm RESET_B]]}]
+}
+
 # CHAINS
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
@@ -59,14 +77,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lmap entry [lrange $ordered $first $last] { list [lindex $entry 0] [lindex $entry 3] }]
 
-  # No chain ends on a synchronizer's first stage: the last such flop trades
-  # places with the nearest earlier flop that is no first stage.
+  # No chain ends on a synchronizer's first stage, nor on a flop without a
+  # reset, which would leave scan_out unknown after rst_n in functional mode.
+  # Such a last flop trades places with the nearest earlier flop that is
+  # neither.
   set end [expr {[llength $members] - 1}]
-  if {[is_first_stage [lindex $members $end 1]]} {
+  if {![good_chain_end [lindex $members $end 1]]} {
     for {set swap [expr {$end - 1}]} {$swap >= 0} {incr swap -1} {
-      if {[lindex $members $swap 0] == [lindex $members $end 0] && ![is_first_stage [lindex $members $swap 1]]} break
+      if {[lindex $members $swap 0] == [lindex $members $end 0] && [good_chain_end [lindex $members $swap 1]]} break
     }
-    if {$swap < 0} { stage_fail "chain $chain can only end on a synchronizer" }
+    if {$swap < 0} { stage_fail "chain $chain has no flop with a reset that is no synchronizer" }
     set moved [lindex $members $swap]
     set members [lreplace $members $swap $swap]
     lappend members $moved
