@@ -191,12 +191,11 @@ module bowsprit_tb;
 
   initial begin
     #(23.0);
-    forever begin
-      if (!tck && !tck_running)
-        wait (tck_running);
-      #(tck_period / 2.0);
-      tck = ~tck;
-    end
+    if (tck_running)
+      forever begin
+        #(tck_period / 2.0);
+        tck = ~tck;
+      end
   end
 
   always @(posedge clk) begin
@@ -563,7 +562,14 @@ module bowsprit_tb;
   // STIMULUS TIME
   // Count n of a decimated sample is the stimulus line n.
   task automatic wait_block(input longint block);
-    wait (source.raw_next >= 16 * block);
+    wait_raw(16 * block);
+  endtask
+
+  // Waits on the stimulus are event controls on raw_next, never wait(). The simulator
+  // resumes a process blocked in wait() at every evaluation of every time step.
+  task automatic wait_raw(input longint raw);
+    while (source.raw_next < raw)
+      @(source.raw_next);
   endtask
 
   function automatic longint current_block();
@@ -1336,7 +1342,7 @@ module bowsprit_tb;
 
       // the seed acts at the 48th rising edge of spi_sck, offset from the end of the dump's last sample
       offset = real'(trial) * 12.0 * clk_period;
-      wait (source.raw_next >= 16 * (last_sample + 1) - 128);
+      wait_raw(16 * (last_sample + 1) - 128);
       #(128.0 * sample_period - spi.setup_ns - 47.0 * (spi.low_ns + spi.high_ns) + offset);
       reg_write(CH_BASE + 16 + CH_CTRL, 32'h11);
       reg_read(CH_BASE + 16 + CH_STATUS, value);
@@ -1747,7 +1753,8 @@ module bowsprit_tb;
   // RESET HELPERS
   // Waits for the edge of sample_clk that registers raw sample phase 0, then offset.
   task automatic align_to_sample(input realtime offset_ns);
-    wait (source.raw_next[3:0] == 4'd1);
+    while (source.raw_next[3:0] != 4'd1)
+      @(source.raw_next);
     #(offset_ns);
   endtask
 

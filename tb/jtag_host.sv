@@ -127,12 +127,15 @@ module jtag_host (
     operation_length = length;
     operation_in = data_in;
     request = 1;
-    wait (request == 1'b0);
+    while (request)
+      @(request);
   endtask
 
   always begin
     bit out;
-    wait (request == 1'b1);
+    // an event control, because the simulator polls wait() at every evaluation
+    while (!request)
+      @(request);
     case (operation)
       OP_SCAN: begin
         operation_out = '0;

@@ -112,12 +112,15 @@ module spi_host (
   endtask
 
   task automatic finish();
-    wait (request == 1'b0);
+    while (request)
+      @(request);
   endtask
 
   always begin
     bit b;
-    wait (request == 1'b1);
+    // an event control, because the simulator polls wait() at every evaluation
+    while (!request)
+      @(request);
     begin_frame();
     silent = silent_next;
     for (int n = 0; n < 8 * frame_bytes; n++) begin

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-BUILD=build/bench
+BUILD=${BUILD:-build/bench}
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 JOBS=${JOBS:-2}
 RUNS="test=workload
