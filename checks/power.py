@@ -11,7 +11,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import (CELL_LIBERTY, KIT_REF, MACRO_LIBERTY, MACRO_NAMES, PAD_LIBERTY, CheckError,  # noqa: E402
-                     Netlist, copy_without_empty_cells, kit_cells)
+                     Netlist, copy_without_empty_cells, kit_cells, parse_liberty)
 from cell_models import write_models  # noqa: E402
 
 CHECK = "power"
@@ -26,7 +26,10 @@ LIBERTY = [CELL_LIBERTY, PAD_LIBERTY] + MACRO_LIBERTY
 SDC = os.path.join(REPOSITORY, "constraints", "func.sdc")
 SCOPE = "power_tb/bench/dut"
 SIMULATOR = os.path.join(REPOSITORY, "tools", "power_sim.sh")
-MACRO_PINS = ("A_MEN", "A_BIST_MEN", "A_BIST_EN", "A_CLK")
+WRAPPER = os.path.join(REPOSITORY, "checks", "power_tb.sv")
+MACRO_CLOCKS = ("A_CLK", "A_BIST_CLK")
+MACRO_ENABLES = {"A_CLK": "A_MEN", "A_BIST_CLK": "A_BIST_MEN"}
+MACRO_PINS = ("A_MEN", "A_BIST_MEN", "A_BIST_EN", "A_CLK", "A_BIST_CLK")
 PERIOD_NS = "8.695"
 ANNOTATED_MIN_PCT = 95.0
 
@@ -77,14 +80,16 @@ def prepare_sources(netlist_path, work):
     generated = os.path.join(build, "cells.v")
     write_models(generated, cells, used, hand_written, set())
     bench = [os.path.join(REPOSITORY, "tb", name) for name in ("spi_host.sv", "jtag_host.sv", "trx_source.sv", "bowsprit_tb.sv")]
-    sources = [generated, *hand_files, copy, *bench, os.path.join(REPOSITORY, "checks", "power_tb.sv")]
+    sources = [generated, *hand_files, copy, *bench, WRAPPER]
 
     # the nets on each macro's enable and clock pins
     macro_pins = {}
+    macro_cells = {}
     for instance in netlist.instances.values():
         if instance.cell.startswith("RM_IHPSG13"):
             macro_pins[instance.name] = {pin: netlist.pin_net(instance, pin) for pin in MACRO_PINS}
-    return sources, macro_pins
+            macro_cells[instance.name] = instance.cell
+    return sources, macro_pins, macro_cells
 
 
 def simulate(sources, run, name, work, activity, from_ns, stop_ns, timeout):
@@ -107,6 +112,208 @@ def simulate(sources, run, name, work, activity, from_ns, stop_ns, timeout):
             raise CheckError(f"{run}: simulation timed out after {timeout} s, see {log_path}")
     with open(log_path) as handle:
         return handle.read(), time.time() - started
+
+
+# MACRO CLOCK ENERGY
+# Liberty conditions: names, 0 and 1, with ! and ' for not, ^ for xor, & and * for and,
+# | and + for or, in that order of precedence.
+CONDITION_TOKEN = re.compile(r"\s*(?:([A-Za-z_][\w\[\]]*|[01])|([!'^&*|+()]))")
+
+
+def parse_condition(text):
+    """A Liberty `when` expression as a tree of tuples, or CheckError for anything else."""
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = CONDITION_TOKEN.match(text, position)
+        if not match:
+            raise CheckError(f"cannot read condition {text!r} at {text[position:]!r}")
+        tokens.append(match.group(1) or match.group(2))
+        position = match.end()
+    tokens.append(None)
+    place = [0]
+
+    def take():
+        token = tokens[place[0]]
+        place[0] += 1
+        return token
+
+    def peek():
+        return tokens[place[0]]
+
+    def operand():
+        token = take()
+        if token == "(":
+            tree = either()
+            if take() != ")":
+                raise CheckError(f"cannot read condition {text!r}: unbalanced parentheses")
+        elif token == "!":
+            tree = ("not", operand())
+        elif token in ("0", "1"):
+            tree = ("constant", token == "1")
+        elif token and re.match(r"[A-Za-z_]", token):
+            tree = ("pin", token)
+        else:
+            raise CheckError(f"cannot read condition {text!r} at {token!r}")
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    def exclusive():
+        tree = operand()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, operand())
+        return tree
+
+    def both():
+        tree = exclusive()
+        while peek() in ("&", "*"):
+            take()
+            tree = ("and", tree, exclusive())
+        return tree
+
+    def either():
+        tree = both()
+        while peek() in ("|", "+"):
+            take()
+            tree = ("or", tree, both())
+        return tree
+
+    tree = either()
+    if peek() is not None:
+        raise CheckError(f"cannot read condition {text!r} at {peek()!r}")
+    return tree
+
+
+def evaluate(tree, values, text):
+    kind = tree[0]
+    if kind == "constant":
+        return tree[1]
+    if kind == "pin":
+        if tree[1] not in values:
+            raise CheckError(f"condition {text!r} names {tree[1]}, which the testbench does not count")
+        return values[tree[1]]
+    if kind == "not":
+        return not evaluate(tree[1], values, text)
+    left = evaluate(tree[1], values, text)
+    right = evaluate(tree[2], values, text)
+    return {"and": left and right, "or": left or right, "xor": left != right}[kind]
+
+
+UNITS = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
+
+
+def clock_pin_conditions(paths, added_condition):
+    """Each macro cell's clock pins as lists of (condition text, tree, rise energy in J),
+    from the internal_power groups of the Liberty."""
+    cells = {}
+    for path in paths:
+        library = parse_liberty(path).find("library")
+        if not library:
+            raise CheckError(f"{path}: no library group")
+        library = library[0]
+        load_unit = library.attributes.get("capacitive_load_unit")
+        voltage_unit = re.fullmatch(r"(\d+(?:\.\d+)?)([munp]?)V", library.attributes.get("voltage_unit", ""))
+        if not isinstance(load_unit, list) or len(load_unit) != 2 or load_unit[1][:-1].lower() not in UNITS \
+                or load_unit[1][-1:].lower() != "f" or not voltage_unit:
+            raise CheckError(f"{path}: cannot read capacitive_load_unit {load_unit} and voltage_unit")
+        farads = float(load_unit[0]) * UNITS[load_unit[1][:-1].lower()]
+        volts = float(voltage_unit.group(1)) * UNITS[voltage_unit.group(2)]
+        joules = farads * volts * volts
+        for cell in library.find("cell"):
+            pins = {pin.args[0]: pin for pin in cell.find("pin")}
+            cells[cell.args[0]] = {}
+            for name in MACRO_CLOCKS:
+                if name not in pins or not pins[name].find("internal_power"):
+                    raise CheckError(f"{path}: {cell.args[0]} has no internal power on {name}")
+                conditions = []
+                for power in pins[name].find("internal_power"):
+                    energies = {}
+                    for kind in ("rise_power", "fall_power"):
+                        tables = power.find(kind)
+                        values = tables[0].attributes.get("values") if len(tables) == 1 else None
+                        numbers = re.split(r"[,\s]+", " ".join(values).strip()) if values else []
+                        if len(numbers) != 1:
+                            raise CheckError(f"{path}: {cell.args[0]}/{name} {kind} is not one scalar value")
+                        energies[kind] = float(numbers[0]) * joules
+                    if energies["fall_power"] != 0.0:
+                        raise CheckError(f"{path}: {cell.args[0]}/{name} has fall energy, and only rising "
+                                         f"edges are counted")
+                    when = power.attributes.get("when")
+                    tree = parse_condition(when) if when is not None else ("constant", True)
+                    conditions.append((when, tree, energies["rise_power"]))
+                if added_condition is not None:
+                    conditions.append((added_condition, parse_condition(added_condition), 1e-12))
+                cells[cell.args[0]][name] = conditions
+    return cells
+
+
+EDGE_LINE = re.compile(r"^POWER macro_edges (.+?) (A_CLK|A_BIST_CLK) (unknown|(?:\w+=[01] ?)+) (\d+)\s*$")
+
+
+def read_edges(run, text, macro_pins):
+    """The window run's rising edges of each macro clock pin by enable state."""
+    prefix = SCOPE.replace("/", ".") + "."
+    edges = {}
+    for line in text.splitlines():
+        if not line.startswith("POWER macro_edges"):
+            continue
+        match = EDGE_LINE.match(line)
+        if not match:
+            raise CheckError(f"{run}: cannot read {line!r}")
+        scope = match.group(1).replace("\\", "").replace(" ", "")
+        if not scope.startswith(prefix) or "." not in scope[len(prefix):]:
+            raise CheckError(f"{run}: edge count outside the chip, {line!r}")
+        macro = scope[len(prefix):].rsplit(".", 1)[0]
+        if macro not in macro_pins:
+            raise CheckError(f"{run}: edge count for {macro}, which is no macro of the netlist")
+        counts = edges.setdefault(macro, {}).setdefault(match.group(2), {"states": {}, "unknown": None})
+        if match.group(3) == "unknown":
+            counts["unknown"] = int(match.group(4))
+        else:
+            state = tuple((name, value == "1") for name, value in re.findall(r"(\w+)=([01])", match.group(3)))
+            if state in counts["states"]:
+                raise CheckError(f"{run}: {macro}/{match.group(2)} counted twice for {match.group(3).strip()}")
+            counts["states"][state] = int(match.group(4))
+    for macro in macro_pins:
+        for pin in MACRO_CLOCKS:
+            counts = edges.get(macro, {}).get(pin)
+            widths = {len(state) for state in counts["states"]} if counts else set()
+            if counts is None or counts["unknown"] is None or len(widths) != 1 \
+                    or len(counts["states"]) != 2 ** widths.pop():
+                raise CheckError(f"{run}: no complete edge count for {macro}/{pin} in the window run")
+            if counts["unknown"]:
+                raise CheckError(f"{run}: {macro}/{pin} rose {counts['unknown']} times with an unknown clock "
+                                 f"or enable")
+    return edges
+
+
+def clock_pin_power(run, edges, macro_cells, conditions, window_ps):
+    """Counted clock-pin power in mW and edges with the memory enabled, per macro."""
+    powers = {}
+    enabled_edges = {}
+    for macro, pins in edges.items():
+        energy = 0.0
+        enabled_edges[macro] = 0
+        for pin, counts in pins.items():
+            for state, count in counts["states"].items():
+                values = dict(state)
+                try:
+                    matched = [rise for when, tree, rise in conditions[macro_cells[macro]][pin]
+                               if evaluate(tree, values, when)]
+                except CheckError as error:
+                    raise CheckError(f"{run}: {macro_cells[macro]}/{pin}: {error}")
+                if not matched:
+                    raise CheckError(f"{run}: no condition of {macro_cells[macro]}/{pin} covers "
+                                     + " ".join(f"{name}={int(value)}" for name, value in state))
+                energy += count * sum(matched)
+                if values.get(MACRO_ENABLES[pin]):
+                    enabled_edges[macro] += count
+        powers[macro] = energy / (window_ps * 1e-12) * 1000.0
+    return powers, enabled_edges
 
 
 # ACTIVITY
@@ -163,24 +370,60 @@ def section(text, name, log_path):
     return match.group(1)
 
 
-def parse_power(text, log_path):
-    groups = {}
-    for line in section(text, "GROUPS", log_path).splitlines():
-        match = re.match(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
-        if match:
-            groups[match.group(1)] = float(match.group(5)) * 1000.0
-    missing = {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"} - set(groups)
-    if missing:
-        raise CheckError(f"power report without {sorted(missing)} in {log_path}")
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
+
+def parse_groups(text, name, log_path):
+    groups = {}
+    for line in section(text, name, log_path).splitlines():
+        match = re.match(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+        if match and match.group(1) in GROUPS:
+            groups[match.group(1)] = float(match.group(5)) * 1000.0
+    missing = set(GROUPS) - set(groups)
+    if missing:
+        raise CheckError(f"power report {name.lower()} without {sorted(missing)} in {log_path}")
+    return groups
+
+
+def parse_macros(text, name, log_path):
     macros = {}
-    for line in section(text, "MACROS", log_path).splitlines():
+    for line in section(text, name, log_path).splitlines():
         match = re.match(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$", line)
         if match and re.match(r"[-+0-9.eE]+$", match.group(4)) and "IHPSG13" not in match.group(5) and match.group(5) != "Power":
             try:
                 macros[match.group(5).replace("\\", "")] = float(match.group(4)) * 1000.0
             except ValueError:
                 continue
+    return macros
+
+
+def parse_power(text, log_path, macro_pins):
+    """The tool's groups and macros, the same with the macro clock pins stopped, and the
+    share of annotated pins."""
+    groups = parse_groups(text, "GROUPS", log_path)
+    macros = parse_macros(text, "MACROS", log_path)
+    stopped_groups = parse_groups(text, "GROUPS STOPPED", log_path)
+    stopped_macros = parse_macros(text, "MACROS STOPPED", log_path)
+
+    # the stopped pins must be exactly the macro clocks, at no activity
+    stopped = {}
+    for line in section(text, "STOPPED PINS", log_path).splitlines():
+        match = re.match(r"^(\S+)/(\w+) (\S+) (\S+) (\w+)\s*$", line)
+        if not match:
+            raise CheckError(f"cannot read stopped pin {line!r} in {log_path}")
+        stopped[(match.group(1).replace("\\", ""), match.group(2))] = float(match.group(3))
+    expected = {(macro, pin) for macro in macro_pins for pin in MACRO_CLOCKS}
+    if set(stopped) != expected:
+        raise CheckError(f"{log_path}: stopped pins {sorted(set(stopped) ^ expected)[:4]} differ from the macro clocks")
+    running = [f"{macro}/{pin}" for (macro, pin), density in stopped.items() if density != 0.0]
+    if running:
+        raise CheckError(f"{log_path}: {running[0]} still has activity after it was stopped")
+
+    # stopping them may change the macros only
+    for group in GROUPS:
+        if group not in ("Macro", "Total") and abs(groups[group] - stopped_groups[group]) > 1e-4 + 1e-5 * groups[group]:
+            raise CheckError(f"{log_path}: stopping the macro clock pins changed the {group.lower()} group "
+                             f"from {groups[group]:.6f} to {stopped_groups[group]:.6f} mW")
 
     annotation = section(text, "ANNOTATION", log_path)
     counts = dict(re.findall(r"^(\w+)\s+(\d+)\s*$", annotation, re.M))
@@ -188,7 +431,7 @@ def parse_power(text, log_path):
         raise CheckError(f"cannot read the annotation report in {log_path}")
     annotated = int(counts["saif"])
     total = annotated + int(counts["unannotated"])
-    return groups, macros, 100.0 * annotated / total if total else 0.0
+    return groups, macros, stopped_groups, stopped_macros, 100.0 * annotated / total if total else 0.0
 
 
 def bench_failures(text, before_ns):
@@ -214,6 +457,9 @@ def main():
     parser.add_argument("--track-limit-pct", type=float, default=30.0)
     parser.add_argument("--reuse", action="store_true",
                         help="keep the activity of an earlier run on the same netlist and window")
+    parser.add_argument("--add-condition", metavar="WHEN",
+                        help="give every macro clock pin one more condition of 1 pJ, to see the check fail on "
+                             "one that it cannot read or price")
     arguments = parser.parse_args()
     started = time.time()
     work = os.path.abspath(arguments.work)
@@ -222,9 +468,11 @@ def main():
     notes = []
 
     try:
-        for path in (arguments.netlist, arguments.layout, SDC, EXTRACTION_RULES, SIMULATOR, *LEFS, *LIBERTY):
+        for path in (arguments.netlist, arguments.layout, SDC, EXTRACTION_RULES, SIMULATOR, WRAPPER, *LEFS, *LIBERTY):
             if not os.path.exists(path):
                 raise CheckError(f"no input {path}")
+        conditions = clock_pin_conditions(MACRO_LIBERTY, arguments.add_condition)
+        wrapper_digest = digest(WRAPPER)
         inputs = {path: (os.path.getmtime(path), os.path.getsize(path)) for path in (arguments.netlist, arguments.layout)}
         netlist_digest = digest(arguments.netlist)
         commit = subprocess.run(["git", "-C", REPOSITORY, "log", "-1", "--format=%h"], capture_output=True,
@@ -238,7 +486,10 @@ def main():
             notes.append(f"{match.group(1)}: window {match.group(2)} to {match.group(3)} ns given on the command line")
 
         models_started = time.time()
-        sources, macro_pins = prepare_sources(arguments.netlist, work)
+        sources, macro_pins, macro_cells = prepare_sources(arguments.netlist, work)
+        unknown = sorted(set(macro_cells.values()) - set(conditions))
+        if unknown:
+            raise CheckError(f"no Liberty for the macros {unknown}")
         times["models"] = time.time() - models_started
         pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.threads))
 
@@ -287,7 +538,7 @@ def main():
             first, last = windows[run]
             saif = os.path.join(work, f"{run}.saif")
             stamp_path = os.path.join(work, f"{run}.window")
-            stamp = f"{first} {last} {netlist_digest}"
+            stamp = f"{first} {last} {netlist_digest} {wrapper_digest}"
             if arguments.reuse and os.path.exists(saif) and os.path.exists(stamp_path):
                 with open(stamp_path) as handle:
                     if handle.read().strip() == stamp:
@@ -343,8 +594,29 @@ def main():
                         raise CheckError(f"{run}: no activity for {macro}/{pin} (net {net})")
                     enables[run].setdefault(macro, {})[pin] = by_net[net]
 
+        # macro clock edges, held against the activity of the same pins
+        edges = {}
+        clock_pins = {}
+        enabled_edges = {}
+        for run, (first, last) in windows.items():
+            edges[run] = read_edges(run, logs[run], macro_pins)
+            for macro, pins in edges[run].items():
+                for pin, counts in pins.items():
+                    rises = sum(counts["states"].values())
+                    toggles = enables[run][macro][pin][1]
+                    if abs(rises - toggles / 2) > 2:
+                        raise CheckError(f"{run}: {macro}/{pin} rose {rises} times in the count and toggled "
+                                         f"{toggles} times in the activity")
+                    enable = MACRO_ENABLES[pin]
+                    enabled = sum(count for state, count in counts["states"].items() if dict(state).get(enable))
+                    if enables[run][macro][enable][0] > 0 and enabled == 0:
+                        raise CheckError(f"{run}: {macro}/{enable} was high in the window, but {pin} never rose "
+                                         f"with it")
+            clock_pins[run], enabled_edges[run] = clock_pin_power(run, edges[run], macro_cells, conditions,
+                                                                  (last - first) * 1000)
+
         # parasitics once, then power of every run side by side
-        spef = arguments.spef or os.path.join(work, "final.spef")
+        spef = os.path.abspath(arguments.spef) if arguments.spef else os.path.join(work, "final.spef")
         common = {"POWER_DEF": os.path.abspath(arguments.layout), "POWER_SDC": SDC, "POWER_SPEF": spef,
                   "POWER_RULES": EXTRACTION_RULES, "POWER_SCOPE": SCOPE}
         if not os.path.exists(spef) or os.path.getmtime(spef) < os.path.getmtime(arguments.layout):
@@ -364,7 +636,7 @@ def main():
             environment = dict(common, POWER_SAIF=os.path.join(work, f"{run}.saif"))
             run_started = time.time()
             text, log_path = openroad(work, run, environment, 3600)
-            return run, parse_power(text, log_path), time.time() - run_started
+            return run, parse_power(text, log_path, macro_pins), time.time() - run_started
 
         results = {}
         for run, result, seconds in pool.map(power, RUNS):
@@ -381,45 +653,79 @@ def main():
         sys.exit(1)
 
     # FIGURES
+    # The tool's macro power is replaced by its figure with the macro clock pins stopped
+    # plus their counted energy, and the total moves by the same amount.
     problems = []
     figures = {}
     report = [f"Power of {arguments.netlist} and {arguments.layout}",
               f"netlist md5 {netlist_digest}, repository at {commit}",
-              f"typical corner, func constraints, parasitics {spef}", ""]
-    report.append(f"{'run':<10}{'window ns':>22}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}"
-                  f"{'pads mW':>9}{'annotated':>11}{'A_MEN':>7}{'BIST_MEN':>9}{'bench fails':>12}")
+              f"typical corner, func constraints, parasitics {spef}",
+              "macros: the power tool's figure with the macro clock pins stopped, plus the clock pins' counted "
+              "energy over the window; 'tool' columns are the power tool's own figures", ""]
+    report.append(f"{'run':<10}{'window ns':>22}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}{'pads mW':>9}"
+                  f"{'tool total':>12}{'tool macros':>13}{'clock pins':>12}{'annotated':>11}{'A_MEN':>7}"
+                  f"{'BIST_MEN':>9}{'bench fails':>12}")
     for run in RUNS:
-        groups, macros, annotated_pct = results[run]
+        groups, macros, stopped_groups, stopped_macros, annotated_pct = results[run]
         first, last = windows[run]
         cells = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
+        counted = sum(clock_pins[run].values())
+        macro_mw = stopped_groups["Macro"] + counted
+        total_mw = stopped_groups["Total"] + counted
+        macro_each = {name: stopped_macros[name] + clock_pins[run][name]
+                      for name in macro_pins if name in stopped_macros}
         enabled = sorted(name for name, pins in enables[run].items() if pins["A_MEN"][0] > 0)
         bist_enabled = sorted(name for name, pins in enables[run].items() if pins["A_BIST_MEN"][0] > 0)
         failures = bench_failures(wholes[run], last)
         if annotated_pct < ANNOTATED_MIN_PCT:
             problems.append(f"{run}: {annotated_pct:.1f}% of pins annotated, under {ANNOTATED_MIN_PCT:g}%")
-        if len(macros) != len(macro_pins):
-            problems.append(f"{run}: {len(macros)} macros in the instance report, {len(macro_pins)} in the netlist")
+        for report_name, found in (("instance report", macros), ("instance report with stopped clocks", stopped_macros)):
+            if set(found) != set(macro_pins):
+                problems.append(f"{run}: {len(found)} macros in the {report_name}, {len(macro_pins)} in the netlist")
         if failures:
             problems.append(f"{run}: the netlist run failed the testbench {len(failures)} times up to the window's "
                             f"end, first {failures[0]}")
         passed = re.search(r"^BENCH PASS\s*$", wholes[run], re.M) is not None and "BENCH FAIL" not in wholes[run]
-        figures[run] = {"window_ns": [first, last], "total_mw": groups["Total"], "cells_mw": cells,
-                        "macro_mw": groups["Macro"], "pad_mw": groups["Pad"], "annotated_pct": annotated_pct,
-                        "macros_men": enabled, "macros_bist_men": bist_enabled, "macro_each_mw": macros,
+        figures[run] = {"window_ns": [first, last], "total_mw": total_mw, "cells_mw": cells, "macro_mw": macro_mw,
+                        "pad_mw": groups["Pad"], "tool_total_mw": groups["Total"], "tool_macro_mw": groups["Macro"],
+                        "stopped_macro_mw": stopped_groups["Macro"], "clock_pin_mw": counted,
+                        "annotated_pct": annotated_pct, "macros_men": enabled, "macros_bist_men": bist_enabled,
+                        "macro_each_mw": macro_each, "tool_macro_each_mw": macros,
+                        "stopped_macro_each_mw": stopped_macros, "clock_pin_each_mw": clock_pins[run],
+                        "enabled_edges": enabled_edges[run],
+                        "edges": {macro: {pin: {" ".join(f"{name}={int(value)}" for name, value in state): count
+                                                for state, count in counts["states"].items()}
+                                          for pin, counts in pins.items()}
+                                  for macro, pins in edges[run].items()},
                         "bench_failures_in_window": len(failures), "whole_run_passed": passed}
-        report.append(f"{run:<10}{f'{first}-{last}':>22}{groups['Total']:>10.3f}{cells:>10.3f}{groups['Macro']:>11.3f}"
-                      f"{groups['Pad']:>9.3f}{annotated_pct:>10.1f}%{len(enabled):>7}{len(bist_enabled):>9}"
-                      f"{len(failures):>12}")
+        report.append(f"{run:<10}{f'{first}-{last}':>22}{total_mw:>10.3f}{cells:>10.3f}{macro_mw:>11.3f}"
+                      f"{groups['Pad']:>9.3f}{groups['Total']:>12.3f}{groups['Macro']:>13.3f}{counted:>12.3f}"
+                      f"{annotated_pct:>10.1f}%{len(enabled):>7}{len(bist_enabled):>9}{len(failures):>12}")
     report.append("")
-    report.append("Macros: power in mW, then A_MEN and A_BIST_MEN high time in % of the window")
-    report.append(f"{'':<26}" + "".join(f"{run:>24}" for run in RUNS))
+    report.append("Macros: the power tool's figure and the corrected one in mW, then A_MEN and A_BIST_MEN high time "
+                  "in % of the window")
+    report.append(f"{'':<26}" + "".join(f"{run:>34}" for run in RUNS))
+    report.append(f"{'':<26}" + f"{'tool':>10}{'mW':>10}{'MEN':>7}{'BIST':>7}" * len(RUNS))
     for name in sorted(macro_pins):
         row = f"{name:<26}"
         for run in RUNS:
             window_ps = (windows[run][1] - windows[run][0]) * 1000
             pins = enables[run][name]
-            row += (f"{figures[run]['macro_each_mw'].get(name, float('nan')):>10.3f}"
+            row += (f"{figures[run]['tool_macro_each_mw'].get(name, float('nan')):>10.3f}"
+                    f"{figures[run]['macro_each_mw'].get(name, float('nan')):>10.3f}"
                     f"{100.0 * pins['A_MEN'][0] / window_ps:>7.1f}{100.0 * pins['A_BIST_MEN'][0] / window_ps:>7.1f}")
+        report.append(row)
+    report.append("")
+    report.append("Macro clock edges with the port enabled (A_MEN or A_BIST_MEN high), and the clock pins' mean "
+                  "energy per such edge in pJ")
+    report.append(f"{'':<26}" + "".join(f"{run:>20}" for run in RUNS))
+    for name in sorted(macro_pins):
+        row = f"{name:<26}"
+        for run in RUNS:
+            count = enabled_edges[run][name]
+            window_s = (windows[run][1] - windows[run][0]) * 1e-9
+            energy = f"{clock_pins[run][name] * 1e-3 * window_s / count * 1e12:.1f}" if count else "-"
+            row += f"{count:>12}{energy:>8}"
         report.append(row)
     report.append("")
     for run in RUNS:
@@ -441,13 +747,18 @@ def main():
                      f"{len(idle_enabled)} macros enabled"))
     track_pct = 100.0 * track["total_mw"] / full["total_mw"]
     verdicts.append((track_pct <= arguments.track_limit_pct,
-                     f"tracking alone {track['total_mw']:.3f} mW = {track_pct:.1f}% of full load "
-                     f"(limit {arguments.track_limit_pct:g}%), {len(track['macros_men'])} macros enabled"))
-    verdicts.append((bist["macro_mw"] <= full["macro_mw"],
-                     f"BIST macros {bist['macro_mw']:.3f} mW against full-load macros {full['macro_mw']:.3f} mW, "
-                     f"{len(bist['macros_bist_men'])} macros marched in the window"))
+                     f"tracking alone {track['total_mw']:.3f} mW = {track_pct:.2f}% of full load "
+                     f"{full['total_mw']:.3f} mW (limit {arguments.track_limit_pct:g}%), "
+                     f"{len(track['macros_men'])} macros enabled"))
+    bist_pct = 100.0 * bist["total_mw"] / full["total_mw"]
+    verdicts.append((bist["total_mw"] <= full["total_mw"],
+                     f"BIST run {bist['total_mw']:.3f} mW = {bist_pct:.1f}% of full load {full['total_mw']:.3f} mW "
+                     f"(limit 100%), {len(bist['macros_bist_men'])} macros marched in the window"))
     for ok, text in verdicts:
         report.append(f"{CHECK} {'PASS' if ok else 'FAIL'} {text}")
+    report.append(f"{CHECK} info: BIST macros {bist['macro_mw']:.3f} mW against full-load macros "
+                  f"{full['macro_mw']:.3f} mW (the power tool alone: {bist['tool_macro_mw']:.3f} against "
+                  f"{full['tool_macro_mw']:.3f} mW)")
     report.append("")
     report.append("problems:" if problems else "problems: none")
     report.extend("  " + problem for problem in problems)

@@ -30,9 +30,28 @@ report_activity_annotation
 puts "POWER ANNOTATION END"
 
 # POWER
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 puts "POWER GROUPS BEGIN"
 report_power -digits 6
 puts "POWER GROUPS END"
 puts "POWER MACROS BEGIN"
-report_power -digits 6 -instances [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+report_power -digits 6 -instances $macros
 puts "POWER MACROS END"
+
+# MACRO CLOCK PINS STOPPED
+# The macros' access energy sits on their clock pins under enable conditions, which the
+# tool weighs as if independent of the clock. The testbench counts those edges instead,
+# so the report is repeated without the clock pins' activity.
+set macro_clocks [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK || lib_pin_name == A_BIST_CLK"]
+set_power_activity -pins $macro_clocks -density 0 -duty 0
+puts "POWER STOPPED PINS BEGIN"
+foreach pin $macro_clocks {
+  puts "[get_full_name $pin] [get_property $pin activity]"
+}
+puts "POWER STOPPED PINS END"
+puts "POWER GROUPS STOPPED BEGIN"
+report_power -digits 6
+puts "POWER GROUPS STOPPED END"
+puts "POWER MACROS STOPPED BEGIN"
+report_power -digits 6 -instances $macros
+puts "POWER MACROS STOPPED END"

@@ -133,3 +133,72 @@ module power_tb;
   end
 
 endmodule
+
+// MACRO CLOCK EDGES
+// Every macro's clock pins are followed through a bound copy of this module, so that
+// the count needs no instance names.
+bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_clock_edges clock_edges (.*);
+bind RM_IHPSG13_1P_512x32_c2_bm_bist macro_clock_edges clock_edges (.*);
+bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_clock_edges clock_edges (.*);
+
+// Counts the rising edges of A_CLK and A_BIST_CLK inside the window by the state of their
+// port's enables at the edge, as the memory samples them.
+module macro_clock_edges (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN,
+  input logic A_BIST_CLK,
+  input logic A_BIST_MEN,
+  input logic A_BIST_WEN,
+  input logic A_BIST_REN
+);
+
+  real    window_from_ns;
+  real    stop_ns;
+  longint clk_edges [8];
+  longint bist_clk_edges [8];
+  longint clk_unknown;
+  longint bist_clk_unknown;
+
+  initial begin
+    window_from_ns = -1.0;
+    stop_ns = 0.0;
+    void'($value$plusargs("window_from_ns=%f", window_from_ns));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
+  end
+
+  function automatic bit in_window();
+    return stop_ns > 0.0 && $realtime >= window_from_ns && $realtime < stop_ns;
+  endfunction
+
+  always @(posedge A_CLK)
+    if (in_window()) begin
+      if ($isunknown({A_CLK, A_MEN, A_WEN, A_REN}))
+        clk_unknown++;
+      else
+        clk_edges[{A_MEN, A_WEN, A_REN}]++;
+    end
+
+  always @(posedge A_BIST_CLK)
+    if (in_window()) begin
+      if ($isunknown({A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}))
+        bist_clk_unknown++;
+      else
+        bist_clk_edges[{A_BIST_MEN, A_BIST_WEN, A_BIST_REN}]++;
+    end
+
+  // One line per pin and enable state, then the edges with an unknown clock or enable
+  final
+    if (stop_ns > 0.0) begin
+      for (int state = 0; state < 8; state++)
+        $display("POWER macro_edges %m A_CLK A_MEN=%b A_WEN=%b A_REN=%b %0d",
+                 state[2], state[1], state[0], clk_edges[state]);
+      $display("POWER macro_edges %m A_CLK unknown %0d", clk_unknown);
+      for (int state = 0; state < 8; state++)
+        $display("POWER macro_edges %m A_BIST_CLK A_BIST_MEN=%b A_BIST_WEN=%b A_BIST_REN=%b %0d",
+                 state[2], state[1], state[0], bist_clk_edges[state]);
+      $display("POWER macro_edges %m A_BIST_CLK unknown %0d", bist_clk_unknown);
+    end
+
+endmodule
