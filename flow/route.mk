@@ -111,6 +111,29 @@ route: $(STAGE_DIR)/11_droute.odb
 finish: $(STAGE_DIR)/final.def
 gds: $(STAGE_DIR)/final.gds
 
+# HAND-OFF VIEWS
+# GDS, netlist, abstract LEF, one Liberty view a corner, SPEF and SDC of the
+# final layout, for the integration of the chip.
+VIEW_DIR  = $(BUILD)/views
+TYP_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+            $(foreach m,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ  = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+.PHONY: views
+views: $(foreach corner,slow typ fast,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(STAGE_DIR)/final.gds
+	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
+	@ls $(VIEW_DIR)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(STAGE_DIR)/$(FINAL_STAGE).odb flow/14_views.tcl flow/constraints.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_STAGE=$(FINAL_STAGE) \
+	  $(PNR_RUN) -log $(VIEW_DIR)/views_$*.log flow/14_views.tcl > /dev/null 2>&1 || \
+	  (grep -E 'STAGE FAIL|Error|ERROR' $(VIEW_DIR)/views_$*.log | head -20; tail -5 $(VIEW_DIR)/views_$*.log; exit 1)
+	@grep -E '^views:' $(VIEW_DIR)/views_$*.log
+
 # ECO
 # A scripted round on the finished database for the last violations. It
 # writes its own database and DEF, and leaves the finish stage's as they are.
