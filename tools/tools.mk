@@ -8,6 +8,10 @@ SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 PNR_RUN   = $(PNR) -threads $(THREADS) -no_splash -exit
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version
 
+# The router's own options and its routing check, sourced by the routing stages.
+ROUTER_HOOK = tools/router.tcl
+export ROUTER_HOOK
+
 # EQUIVALENCE
 # The netlist after scan is compared in functional mode: the scan enable is
 # held low and the scan outputs are tied low in a copy, as in the RTL.
