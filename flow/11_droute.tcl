@@ -4,8 +4,8 @@ read_built_constraints
 
 # DETAILED ROUTE
 detailed_route -output_drc [stage_path 11_droute_drc.rpt] -or_seed $::env(ROUTE_SEED) \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+  {*}[router_options route]
 puts "droute: [router_violations [stage_path 11_droute_drc.rpt]] router violations, [check_antennas] antenna violations"
 
 write_db [stage_path 11_droute.odb]

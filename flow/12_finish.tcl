@@ -12,8 +12,8 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_placement
   detailed_route -output_drc [stage_path 12_finish_drc.rpt] -or_seed $::env(ROUTE_SEED) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+    {*}[router_options route]
 }
 
 # FILL
@@ -22,7 +22,7 @@ global_connect
 if {[catch {check_placement -verbose -report_file_name [stage_path 12_finish_placement.rpt]} result]} {
   stage_fail "placement is not legal: $result"
 }
-detailed_route -check_only -output_drc [stage_path 12_finish_drc.rpt]
+check_routing [stage_path 12_finish_drc.rpt]
 puts "finish: [router_violations [stage_path 12_finish_drc.rpt]] router violations, [check_antennas] antenna violations"
 
 # FINAL VIEWS

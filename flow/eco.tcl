@@ -79,12 +79,11 @@ global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $held] held in place"
 
 # ROUTE AND FILL AGAIN
-# The macro pins at the markers lie off the cell grid's tracks, so the nets
-# there go first and may leave the tracks to reach them.
+# The macro pins at the markers lie off the cell grid's tracks, so the
+# router's hook lets the nets there go first and leave the tracks.
 detailed_route -output_drc [stage_path eco_drc.rpt] -or_seed $::env(ROUTE_SEED) \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
-  -first_nets $marked -spread_off_track
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+  {*}[router_options markers $marked]
 
 # Markers that this route leaves are cleared in further rounds, each with a
 # wider reach and another seed of the router.
@@ -92,24 +91,23 @@ for {set round 1} {$round <= 3 && [router_violations [stage_path eco_drc.rpt]]} 
   set marked [unroute_markers [stage_path eco_drc.rpt] [expr {3 + 5 * $round}]]
   puts "eco: marker round $round, [llength $marked] nets unrouted"
   detailed_route -output_drc [stage_path eco_drc.rpt] -or_seed [expr {$::env(ROUTE_SEED) + $round}] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
-    -first_nets $marked -spread_off_track
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+    {*}[router_options markers $marked]
 }
 set violations [check_antennas]
 if {$violations} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_placement
   detailed_route -output_drc [stage_path eco_drc.rpt] -or_seed $::env(ROUTE_SEED) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+    {*}[router_options route]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 if {[catch {check_placement -verbose -report_file_name [stage_path eco_placement.rpt]} result]} {
   stage_fail "placement is not legal: $result"
 }
-detailed_route -check_only -output_drc [stage_path eco_drc.rpt]
+check_routing [stage_path eco_drc.rpt]
 puts "eco: [router_violations [stage_path eco_drc.rpt]] router violations, [check_antennas] antenna violations"
 
 write_db [stage_path eco.odb]

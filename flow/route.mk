@@ -58,7 +58,7 @@ export $(ROUTE_SETTINGS)
 # ROUTING STAGES
 # Each reads the database of the one before, in the order of this list.
 ROUTE_STAGES = 9_cts 10_groute 11_droute 12_finish
-ROUTE_COMMON = flow/route_common.tcl flow/constraints.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+ROUTE_COMMON = flow/route_common.tcl flow/constraints.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/router.tcl
 
 STAMP_SETTINGS_9_cts     = $(KIT_SETTINGS) FAST_LIBS DONT_USE_CELLS MACRO_NAMES CTS_CLUSTER_SIZE CTS_MAX_SKEW \
   CTS_TRUNK_BUFFER CTS_PORT_BUFFER MACRO_CLOCK_LEAD SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN

@@ -48,6 +48,16 @@ proc report_stage {stage} {
   report_design_area
 }
 
+# ROUTER HOOK
+# Options that only the project's router takes, and its check of a routed
+# database, come from the hook that the tool layer names. Without one the
+# route runs on the plain options and the check stops the stage.
+proc router_options {kind {nets {}}} { return {} }
+proc check_routing {report} { stage_fail "no router hook to check the routing into $report" }
+if {[info exists ::env(ROUTER_HOOK)] && $::env(ROUTER_HOOK) ne ""} {
+  source $::env(ROUTER_HOOK)
+}
+
 # Markers in a report of the router's checker.
 proc router_violations {report} {
   if {![file exists $report]} { return 0 }
