@@ -183,3 +183,8 @@ reason = "TAP reset; the TAP stays in Test-Logic-Reset while tms is high at the 
 scheme = "static"
 from = ["test_mode"]
 reason = "held by the tester for a whole test; selects the reset bypass"
+
+# RENAMED REGISTERS
+[[retimed]]
+registers = ["u_core.u_correlator_array.acc_*", "u_core.u_correlator_array.shadow_*", "u_core.part0_din*"]
+reason = "the RTL reader names the bits of the correlators' unpacked accumulator and shadow arrays by their flat index, and the shadow chain's last word by the net it drives, while synthesis keeps the element index; the equivalence check of the netlist against the RTL (make equiv) proves them"
