@@ -526,10 +526,13 @@ Memory BIST
 
 The TAP's ``MBIST`` register starts a March C- run on every macro (0 and 1
 backgrounds): up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. The engine
-marches at most two 512x64 macros at once, together with the small ones, in four phases:
-``u_snap0``, ``u_snap1``, ``u_code``, ``u_part0``, ``u_part1``; then ``u_snap2``,
-``u_snap3``; then ``u_acc0``, ``u_acc1``; then ``u_acc2``, ``u_acc3``. Each macro has a
-comparator and a sticky fail flag. A run takes about 21,000 cycles.
+marches at most two 512x64 macros at once, in five phases: ``u_snap0``, ``u_snap1``;
+then ``u_snap2``, ``u_snap3``; then the small macros ``u_code``, ``u_part0``,
+``u_part1``; then ``u_acc0``, ``u_acc1``; then ``u_acc2``, ``u_acc3``. The small macros
+march alone because with the first pair they drew 101.5% of full-load power (the power
+check on the layout of ``76acbc8``), and no phase may draw more than the full load that
+sizes the grid. Each macro has a comparator and a sticky fail flag. A run takes about
+25,700 cycles.
 
 The start crosses from ``tck`` to ``clk`` as a four-phase request and acknowledge. The
 ``tck`` side raises the request only in the Update-DR state that starts the march and

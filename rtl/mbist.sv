@@ -84,7 +84,7 @@ module mbist (
   } state_t;
 
   state_t state;
-  logic [1:0] phase;
+  logic [2:0] phase;
   logic [2:0] element;
   logic [8:0] step;
   logic operation;
@@ -101,7 +101,7 @@ module mbist (
   always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      phase <= 2'd0;
+      phase <= 3'd0;
       element <= 3'd0;
       step <= 9'd0;
       operation <= 1'b0;
@@ -112,7 +112,7 @@ module mbist (
         IDLE: begin
           if (bist_active) begin
             state <= ENTER;
-            phase <= 2'd0;
+            phase <= 3'd0;
             guard_count <= 1'b0;
           end
         end
@@ -148,12 +148,12 @@ module mbist (
           guard_count <= 1'b1;
           if (!guard_count) begin
             state <= LEAVE;
-          end else if (phase == 2'd3) begin
+          end else if (phase == 3'd4) begin
             state <= DRAIN;
             drain_count <= 2'd0;
           end else begin
             state <= ENTER;
-            phase <= phase + 2'd1;
+            phase <= phase + 3'd1;
             guard_count <= 1'b0;
           end
         end
@@ -185,9 +185,10 @@ module mbist (
 
   always_comb begin
     case (phase)
-      2'd0: phase_macros = 11'b000_0111_0011;
-      2'd1: phase_macros = 11'b000_0000_1100;
-      2'd2: phase_macros = 11'b001_1000_0000;
+      3'd0: phase_macros = 11'b000_0000_0011;
+      3'd1: phase_macros = 11'b000_0000_1100;
+      3'd2: phase_macros = 11'b000_0111_0000;
+      3'd3: phase_macros = 11'b001_1000_0000;
       default: phase_macros = 11'b110_0000_0000;
     endcase
   end
