@@ -42,6 +42,18 @@ RUNS = {
     "jtag": ("bist_start_ns", "bist_done_ns"),
 }
 
+# March phases of the memory BIST in their order, each window from its macros' first
+# A_BIST_EN rise to their fall in the whole jtag run
+PHASES = {
+    "phase1": ("u_snap0", "u_snap1", "u_code", "u_part0", "u_part1"),
+    "phase2": ("u_snap2", "u_snap3"),
+    "phase3": ("u_acc0", "u_acc1"),
+    "phase4": ("u_acc2", "u_acc3"),
+}
+
+# bench test of each window run
+TESTS = {**{run: run for run in RUNS}, **{phase: "jtag" for phase in PHASES}}
+
 
 def digest(path):
     hasher = hashlib.md5()
@@ -252,11 +264,23 @@ def clock_pin_conditions(paths, added_condition):
 
 
 EDGE_LINE = re.compile(r"^POWER macro_edges (.+?) (A_CLK|A_BIST_CLK) (unknown|(?:\w+=[01] ?)+) (\d+)\s*$")
+BIST_EN_LINE = re.compile(r"^POWER bist_en (.+?) rise (none|\d+\.\d+) fall (none|\d+\.\d+)\s*$")
+
+
+def macro_of(run, scope, line, macro_pins):
+    """The netlist macro that a bound counter's scope names."""
+    prefix = SCOPE.replace("/", ".") + "."
+    scope = scope.replace("\\", "").replace(" ", "")
+    if not scope.startswith(prefix) or "." not in scope[len(prefix):]:
+        raise CheckError(f"{run}: macro line outside the chip, {line!r}")
+    macro = scope[len(prefix):].rsplit(".", 1)[0]
+    if macro not in macro_pins:
+        raise CheckError(f"{run}: macro line for {macro}, which is no macro of the netlist")
+    return macro
 
 
 def read_edges(run, text, macro_pins):
     """The window run's rising edges of each macro clock pin by enable state."""
-    prefix = SCOPE.replace("/", ".") + "."
     edges = {}
     for line in text.splitlines():
         if not line.startswith("POWER macro_edges"):
@@ -264,12 +288,7 @@ def read_edges(run, text, macro_pins):
         match = EDGE_LINE.match(line)
         if not match:
             raise CheckError(f"{run}: cannot read {line!r}")
-        scope = match.group(1).replace("\\", "").replace(" ", "")
-        if not scope.startswith(prefix) or "." not in scope[len(prefix):]:
-            raise CheckError(f"{run}: edge count outside the chip, {line!r}")
-        macro = scope[len(prefix):].rsplit(".", 1)[0]
-        if macro not in macro_pins:
-            raise CheckError(f"{run}: edge count for {macro}, which is no macro of the netlist")
+        macro = macro_of(run, match.group(1), line, macro_pins)
         counts = edges.setdefault(macro, {}).setdefault(match.group(2), {"states": {}, "unknown": None})
         if match.group(3) == "unknown":
             counts["unknown"] = int(match.group(4))
@@ -289,6 +308,80 @@ def read_edges(run, text, macro_pins):
                 raise CheckError(f"{run}: {macro}/{pin} rose {counts['unknown']} times with an unknown clock "
                                  f"or enable")
     return edges
+
+
+def read_bist_enables(run, text, macro_pins):
+    """Each macro's first A_BIST_EN rise and the fall after it in ns, None where missing."""
+    spans = {}
+    for line in text.splitlines():
+        if not line.startswith("POWER bist_en"):
+            continue
+        match = BIST_EN_LINE.match(line)
+        if not match:
+            raise CheckError(f"{run}: cannot read {line!r}")
+        macro = macro_of(run, match.group(1), line, macro_pins)
+        if macro in spans:
+            raise CheckError(f"{run}: two A_BIST_EN lines for {macro}")
+        spans[macro] = tuple(None if value == "none" else float(value) for value in match.group(2, 3))
+    missing = sorted(set(macro_pins) - set(spans))
+    if missing:
+        raise CheckError(f"{run}: no A_BIST_EN line for {missing[0]} and {len(missing) - 1} more macros")
+    return spans
+
+
+def unit_of(macro):
+    """The design unit that holds a macro (u_snap0 for u_core.u_snap0.u_macro)."""
+    return macro.split(".")[-2] if "." in macro else macro
+
+
+def phase_windows(text, macro_pins, march):
+    """Each phase's window in whole ns, from the whole jtag run's A_BIST_EN rises and falls,
+    after holding them against the grouping of PHASES."""
+    spans = read_bist_enables("jtag", text, macro_pins)
+    units = {}
+    for macro in macro_pins:
+        units.setdefault(unit_of(macro), []).append(macro)
+    grouped = [unit for members in PHASES.values() for unit in members]
+    strays = sorted(set(units) - set(grouped))
+    absent = sorted(set(grouped) - set(units))
+    doubled = sorted(unit for unit, macros in units.items() if len(macros) > 1)
+    if strays or absent or doubled:
+        raise CheckError(f"jtag: the netlist's macros do not match the march phases: {strays} in no phase, "
+                         f"{absent} missing, {doubled} more than once")
+
+    period = float(PERIOD_NS)
+    windows = {}
+    spans_of = {}
+    for phase, members in PHASES.items():
+        macros = [units[unit][0] for unit in members]
+        for macro in macros:
+            rise, fall = spans[macro]
+            if rise is None or fall is None:
+                raise CheckError(f"jtag: {macro}/A_BIST_EN has no {'rise' if rise is None else 'fall'} "
+                                 f"in the whole run")
+            if not march[0] <= rise < fall <= march[1]:
+                raise CheckError(f"jtag: {macro}/A_BIST_EN high from {rise} to {fall} ns, outside the march "
+                                 f"{march[0]} to {march[1]} ns")
+        rises = [spans[macro][0] for macro in macros]
+        falls = [spans[macro][1] for macro in macros]
+        if max(rises) - min(rises) >= period or max(falls) - min(falls) >= period:
+            raise CheckError(f"jtag: the macros of {phase} do not march together, A_BIST_EN rises from "
+                             f"{min(rises)} to {max(rises)} ns and falls from {min(falls)} to {max(falls)} ns")
+        spans_of[phase] = (min(rises), max(falls))
+        windows[phase] = (int(min(rises)), int(max(falls)) + 1)
+
+    # one phase after another, in the order of PHASES
+    names = list(PHASES)
+    for earlier, later in zip(names, names[1:]):
+        if spans_of[earlier][1] > spans_of[later][0] or windows[earlier][1] > windows[later][0]:
+            raise CheckError(f"jtag: {earlier} ({spans_of[earlier][0]} to {spans_of[earlier][1]} ns) and {later} "
+                             f"({spans_of[later][0]} to {spans_of[later][1]} ns) overlap or are out of order")
+    return windows, spans
+
+
+def port_edges(counts, enable):
+    """Rising edges of one clock pin with its port enable high."""
+    return sum(count for state, count in counts["states"].items() if dict(state).get(enable))
 
 
 def clock_pin_power(run, edges, macro_cells, conditions, window_ps):
@@ -480,7 +573,7 @@ def main():
         overrides = {}
         for text in arguments.window:
             match = re.fullmatch(r"(\w+)=(\d+):(\d+)", text)
-            if not match or match.group(1) not in RUNS:
+            if not match or match.group(1) not in TESTS:
                 raise CheckError(f"cannot read window {text!r}")
             overrides[match.group(1)] = (int(match.group(2)), int(match.group(3)))
             notes.append(f"{match.group(1)}: window {match.group(2)} to {match.group(3)} ns given on the command line")
@@ -530,8 +623,14 @@ def main():
             windows[run] = overrides.get(run, printed)
             if windows[run] is None:
                 raise CheckError(f"{run}: the netlist run printed no {first} and {last}, see {work}/{run}.whole.log")
-            if windows[run][1] <= windows[run][0]:
-                raise CheckError(f"{run}: empty window {windows[run]}")
+
+        # march phases, from the macros' A_BIST_EN in the whole jtag run
+        found, bist_spans = phase_windows(wholes["jtag"], macro_pins, windows["jtag"])
+        for phase, window in found.items():
+            windows[phase] = overrides.get(phase, window)
+        for run, (first, last) in windows.items():
+            if last <= first:
+                raise CheckError(f"{run}: empty window {first} to {last}")
 
         # window runs: activity from the window's start, the run ending at its end
         def windowed(run):
@@ -545,7 +644,7 @@ def main():
                         with open(os.path.join(work, f"{run}.log")) as log:
                             return run, log.read(), 0.0
             raw = os.path.join(work, f"{run}.raw.saif")
-            text, seconds = simulate(sources, run, run, work, raw, float(first), float(last), 3600)
+            text, seconds = simulate(sources, TESTS[run], run, work, raw, float(first), float(last), 3600)
             nets = {net for pins in macro_pins.values() for net in pins.values() if net}
             enables = clean_saif(raw, saif, (last - first) * 1000, nets)
             os.remove(raw)
@@ -556,7 +655,7 @@ def main():
             return run, text, seconds
 
         logs = {}
-        for run, text, seconds in pool.map(windowed, RUNS):
+        for run, text, seconds in pool.map(windowed, windows):
             logs[run] = text
             times[f"{run} window run"] = seconds
 
@@ -577,6 +676,12 @@ def main():
                 for edge in (first, last - 1):
                     if not any(abs(rise - edge) <= 1.0 for rise in rises):
                         raise CheckError(f"workload: no irq rise at {edge} ns in the window run")
+            elif run in PHASES:
+                spans = read_bist_enables(run, text, macro_pins)
+                for macro in macro_pins:
+                    if unit_of(macro) in PHASES[run] and spans[macro] != bist_spans[macro]:
+                        raise CheckError(f"{run}: the window run raised {macro}/A_BIST_EN over {spans[macro]} ns, "
+                                         f"the whole run over {bist_spans[macro]} ns")
             else:
                 seen = re.search(r"^POWER bist_start_ns 1 (\d+)", text, re.M)
                 if not seen or int(seen.group(1)) != first:
@@ -584,7 +689,7 @@ def main():
 
         # macro enables over each window
         enables = {}
-        for run in RUNS:
+        for run in windows:
             with open(os.path.join(work, f"{run}.enables.json")) as handle:
                 by_net = json.load(handle)
             enables[run] = {}
@@ -608,12 +713,29 @@ def main():
                         raise CheckError(f"{run}: {macro}/{pin} rose {rises} times in the count and toggled "
                                          f"{toggles} times in the activity")
                     enable = MACRO_ENABLES[pin]
-                    enabled = sum(count for state, count in counts["states"].items() if dict(state).get(enable))
+                    enabled = port_edges(counts, enable)
                     if enables[run][macro][enable][0] > 0 and enabled == 0:
                         raise CheckError(f"{run}: {macro}/{enable} was high in the window, but {pin} never rose "
                                          f"with it")
             clock_pins[run], enabled_edges[run] = clock_pin_power(run, edges[run], macro_cells, conditions,
                                                                   (last - first) * 1000)
+
+            # A phase window must hold its own macros' march and no other macro's
+            if run not in PHASES:
+                continue
+            window_ps = (last - first) * 1000
+            for macro in macro_pins:
+                marching = unit_of(macro) in PHASES[run]
+                high = enables[run][macro]["A_BIST_EN"][0]
+                bist_edges = port_edges(edges[run][macro]["A_BIST_CLK"], "A_BIST_MEN")
+                if marching and (bist_edges == 0 or not window_ps - 2000 <= high <= window_ps):
+                    raise CheckError(f"{run}: {macro} marches in this phase, but its window has {bist_edges} "
+                                     f"counted A_BIST_CLK edges with A_BIST_MEN high and A_BIST_EN high for "
+                                     f"{high} of {window_ps} ps")
+                if not marching and (bist_edges or high or enabled_edges[run][macro]):
+                    raise CheckError(f"{run}: {macro} is not in this phase, but its window has {bist_edges} BIST "
+                                     f"edges, {enabled_edges[run][macro]} enabled edges and A_BIST_EN high for "
+                                     f"{high} ps")
 
         # parasitics once, then power of every run side by side
         spef = os.path.abspath(arguments.spef) if arguments.spef else os.path.join(work, "final.spef")
@@ -639,7 +761,7 @@ def main():
             return run, parse_power(text, log_path, macro_pins), time.time() - run_started
 
         results = {}
-        for run, result, seconds in pool.map(power, RUNS):
+        for run, result, seconds in pool.map(power, windows):
             results[run] = result
             times[f"{run} power"] = seconds
         pool.shutdown()
@@ -665,7 +787,7 @@ def main():
     report.append(f"{'run':<10}{'window ns':>22}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}{'pads mW':>9}"
                   f"{'tool total':>12}{'tool macros':>13}{'clock pins':>12}{'annotated':>11}{'A_MEN':>7}"
                   f"{'BIST_MEN':>9}{'bench fails':>12}")
-    for run in RUNS:
+    for run in windows:
         groups, macros, stopped_groups, stopped_macros, annotated_pct = results[run]
         first, last = windows[run]
         cells = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
@@ -676,7 +798,8 @@ def main():
                       for name in macro_pins if name in stopped_macros}
         enabled = sorted(name for name, pins in enables[run].items() if pins["A_MEN"][0] > 0)
         bist_enabled = sorted(name for name, pins in enables[run].items() if pins["A_BIST_MEN"][0] > 0)
-        failures = bench_failures(wholes[run], last)
+        whole_text = wholes[TESTS[run]]
+        failures = bench_failures(whole_text, last)
         if annotated_pct < ANNOTATED_MIN_PCT:
             problems.append(f"{run}: {annotated_pct:.1f}% of pins annotated, under {ANNOTATED_MIN_PCT:g}%")
         for report_name, found in (("instance report", macros), ("instance report with stopped clocks", stopped_macros)):
@@ -685,7 +808,7 @@ def main():
         if failures:
             problems.append(f"{run}: the netlist run failed the testbench {len(failures)} times up to the window's "
                             f"end, first {failures[0]}")
-        passed = re.search(r"^BENCH PASS\s*$", wholes[run], re.M) is not None and "BENCH FAIL" not in wholes[run]
+        passed = re.search(r"^BENCH PASS\s*$", whole_text, re.M) is not None and "BENCH FAIL" not in whole_text
         figures[run] = {"window_ns": [first, last], "total_mw": total_mw, "cells_mw": cells, "macro_mw": macro_mw,
                         "pad_mw": groups["Pad"], "tool_total_mw": groups["Total"], "tool_macro_mw": groups["Macro"],
                         "stopped_macro_mw": stopped_groups["Macro"], "clock_pin_mw": counted,
@@ -701,32 +824,56 @@ def main():
         report.append(f"{run:<10}{f'{first}-{last}':>22}{total_mw:>10.3f}{cells:>10.3f}{macro_mw:>11.3f}"
                       f"{groups['Pad']:>9.3f}{groups['Total']:>12.3f}{groups['Macro']:>13.3f}{counted:>12.3f}"
                       f"{annotated_pct:>10.1f}%{len(enabled):>7}{len(bist_enabled):>9}{len(failures):>12}")
+
+    # per macro, runs and phases apart to keep the lines short
+    def macro_tables(names):
+        report.append("")
+        report.append("Macros: the power tool's figure and the corrected one in mW, then A_MEN and A_BIST_MEN high "
+                      "time in % of the window")
+        report.append(f"{'':<26}" + "".join(f"{run:>34}" for run in names))
+        report.append(f"{'':<26}" + f"{'tool':>10}{'mW':>10}{'MEN':>7}{'BIST':>7}" * len(names))
+        for name in sorted(macro_pins):
+            row = f"{name:<26}"
+            for run in names:
+                window_ps = (windows[run][1] - windows[run][0]) * 1000
+                pins = enables[run][name]
+                row += (f"{figures[run]['tool_macro_each_mw'].get(name, float('nan')):>10.3f}"
+                        f"{figures[run]['macro_each_mw'].get(name, float('nan')):>10.3f}"
+                        f"{100.0 * pins['A_MEN'][0] / window_ps:>7.1f}"
+                        f"{100.0 * pins['A_BIST_MEN'][0] / window_ps:>7.1f}")
+            report.append(row)
+        report.append("")
+        report.append("Macro clock edges with the port enabled (A_MEN or A_BIST_MEN high), and the clock pins' mean "
+                      "energy per such edge in pJ")
+        report.append(f"{'':<26}" + "".join(f"{run:>20}" for run in names))
+        for name in sorted(macro_pins):
+            row = f"{name:<26}"
+            for run in names:
+                count = enabled_edges[run][name]
+                window_s = (windows[run][1] - windows[run][0]) * 1e-9
+                energy = f"{clock_pins[run][name] * 1e-3 * window_s / count * 1e12:.1f}" if count else "-"
+                row += f"{count:>12}{energy:>8}"
+            report.append(row)
+
+    macro_tables(list(RUNS))
+    macro_tables(list(PHASES))
+
+    # march phases against full load
+    full = figures["workload"]
     report.append("")
-    report.append("Macros: the power tool's figure and the corrected one in mW, then A_MEN and A_BIST_MEN high time "
-                  "in % of the window")
-    report.append(f"{'':<26}" + "".join(f"{run:>34}" for run in RUNS))
-    report.append(f"{'':<26}" + f"{'tool':>10}{'mW':>10}{'MEN':>7}{'BIST':>7}" * len(RUNS))
-    for name in sorted(macro_pins):
-        row = f"{name:<26}"
-        for run in RUNS:
-            window_ps = (windows[run][1] - windows[run][0]) * 1000
-            pins = enables[run][name]
-            row += (f"{figures[run]['tool_macro_each_mw'].get(name, float('nan')):>10.3f}"
-                    f"{figures[run]['macro_each_mw'].get(name, float('nan')):>10.3f}"
-                    f"{100.0 * pins['A_MEN'][0] / window_ps:>7.1f}{100.0 * pins['A_BIST_MEN'][0] / window_ps:>7.1f}")
-        report.append(row)
-    report.append("")
-    report.append("Macro clock edges with the port enabled (A_MEN or A_BIST_MEN high), and the clock pins' mean "
-                  "energy per such edge in pJ")
-    report.append(f"{'':<26}" + "".join(f"{run:>20}" for run in RUNS))
-    for name in sorted(macro_pins):
-        row = f"{name:<26}"
-        for run in RUNS:
-            count = enabled_edges[run][name]
-            window_s = (windows[run][1] - windows[run][0]) * 1e-9
-            energy = f"{clock_pins[run][name] * 1e-3 * window_s / count * 1e12:.1f}" if count else "-"
-            row += f"{count:>12}{energy:>8}"
-        report.append(row)
+    report.append("March phases of the first BIST run, each over its macros' A_BIST_EN high time in the whole "
+                  "jtag run")
+    report.append(f"{'phase':<8}{'macros':<42}{'window ns':>16}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}"
+                  f"{'of full load':>14}{'enabled edges':>15}")
+    for phase, members in PHASES.items():
+        figure = figures[phase]
+        first, last = windows[phase]
+        figure["full_load_pct"] = 100.0 * figure["total_mw"] / full["total_mw"]
+        figure["units"] = list(members)
+        bist_edges = sum(enabled_edges[phase].values())
+        report.append(f"{phase:<8}{' '.join(members):<42}{f'{first}-{last}':>16}{figure['total_mw']:>10.3f}"
+                      f"{figure['cells_mw']:>10.3f}{figure['macro_mw']:>11.3f}{figure['full_load_pct']:>13.2f}%"
+                      f"{bist_edges:>15}")
     report.append("")
     for run in RUNS:
         report.append(f"{run}: whole netlist run {'passes' if figures[run]['whole_run_passed'] else 'fails'} the testbench")
@@ -734,7 +881,6 @@ def main():
     report.append("run times (s): " + ", ".join(f"{name} {seconds:.0f}" for name, seconds in times.items()))
     report.append("")
 
-    full = figures["workload"]
     idle = figures["idle"]
     track = figures["track"]
     bist = figures["jtag"]
@@ -750,15 +896,22 @@ def main():
                      f"tracking alone {track['total_mw']:.3f} mW = {track_pct:.2f}% of full load "
                      f"{full['total_mw']:.3f} mW (limit {arguments.track_limit_pct:g}%), "
                      f"{len(track['macros_men'])} macros enabled"))
-    bist_pct = 100.0 * bist["total_mw"] / full["total_mw"]
-    verdicts.append((bist["total_mw"] <= full["total_mw"],
-                     f"BIST run {bist['total_mw']:.3f} mW = {bist_pct:.1f}% of full load {full['total_mw']:.3f} mW "
-                     f"(limit 100%), {len(bist['macros_bist_men'])} macros marched in the window"))
+    highest = max(PHASES, key=lambda phase: figures[phase]["total_mw"])
+    peak = figures[highest]
+    verdicts.append((peak["total_mw"] <= full["total_mw"],
+                     f"BIST {highest} ({', '.join(PHASES[highest])}) {peak['total_mw']:.3f} mW = "
+                     f"{peak['full_load_pct']:.2f}% of full load {full['total_mw']:.3f} mW (limit 100%), the highest "
+                     f"of {len(PHASES)} march phases"))
     for ok, text in verdicts:
         report.append(f"{CHECK} {'PASS' if ok else 'FAIL'} {text}")
-    report.append(f"{CHECK} info: BIST macros {bist['macro_mw']:.3f} mW against full-load macros "
-                  f"{full['macro_mw']:.3f} mW (the power tool alone: {bist['tool_macro_mw']:.3f} against "
-                  f"{full['tool_macro_mw']:.3f} mW)")
+    grid_point = 1.25 * full["total_mw"]
+    report.append(f"{CHECK} info: BIST {highest} {peak['total_mw']:.3f} mW = "
+                  f"{100.0 * peak['total_mw'] / grid_point:.1f}% of 1.25 times full load, {grid_point:.3f} mW")
+    report.append(f"{CHECK} info: BIST mean over the whole march {bist['total_mw']:.3f} mW = "
+                  f"{100.0 * bist['total_mw'] / full['total_mw']:.1f}% of full load")
+    report.append(f"{CHECK} info: BIST {highest} macros {peak['macro_mw']:.3f} mW, mean over the march "
+                  f"{bist['macro_mw']:.3f} mW, against full-load macros {full['macro_mw']:.3f} mW (the power tool "
+                  f"alone over the march: {bist['tool_macro_mw']:.3f} against {full['tool_macro_mw']:.3f} mW)")
     report.append("")
     report.append("problems:" if problems else "problems: none")
     report.extend("  " + problem for problem in problems)
@@ -766,14 +919,14 @@ def main():
         handle.write("\n".join(report) + "\n")
     with open(os.path.join(work, "figures.json"), "w") as handle:
         json.dump({"netlist_md5": netlist_digest, "commit": commit, "windows": windows, "runs": figures,
-                   "times_s": times}, handle, indent=1)
+                   "bist_enable_ns": bist_spans, "times_s": times}, handle, indent=1)
     print("\n".join(report))
     seconds = time.time() - started
     if problems or not all(ok for ok, _ in verdicts):
-        print(f"{CHECK} FAIL {sum(not ok for ok, _ in verdicts)} of 3 budgets failed, {len(problems)} problems, "
-              f"{seconds:.0f} s")
+        print(f"{CHECK} FAIL {sum(not ok for ok, _ in verdicts)} of {len(verdicts)} budgets failed, "
+              f"{len(problems)} problems, {seconds:.0f} s")
         sys.exit(1)
-    print(f"{CHECK} PASS 3 budgets, {seconds:.0f} s")
+    print(f"{CHECK} PASS {len(verdicts)} budgets, {seconds:.0f} s")
 
 
 if __name__ == "__main__":

@@ -142,7 +142,8 @@ bind RM_IHPSG13_1P_512x32_c2_bm_bist macro_clock_edges clock_edges (.*);
 bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_clock_edges clock_edges (.*);
 
 // Counts the rising edges of A_CLK and A_BIST_CLK inside the window by the state of their
-// port's enables at the edge, as the memory samples them.
+// port's enables at the edge, as the memory samples them. In every run it also gives the
+// first rise of A_BIST_EN and its first fall after that, which bound the macro's march phase.
 module macro_clock_edges (
   input logic A_CLK,
   input logic A_MEN,
@@ -151,7 +152,8 @@ module macro_clock_edges (
   input logic A_BIST_CLK,
   input logic A_BIST_MEN,
   input logic A_BIST_WEN,
-  input logic A_BIST_REN
+  input logic A_BIST_REN,
+  input logic A_BIST_EN
 );
 
   real    window_from_ns;
@@ -167,6 +169,21 @@ module macro_clock_edges (
     void'($value$plusargs("window_from_ns=%f", window_from_ns));
     void'($value$plusargs("stop_ns=%f", stop_ns));
   end
+
+  // FIRST MARCH PHASE
+  realtime bist_en_rise;
+  realtime bist_en_fall;
+  bit      bist_en_risen;
+  bit      bist_en_fallen;
+
+  always @(A_BIST_EN)
+    if (A_BIST_EN === 1'b1 && !bist_en_risen) begin
+      bist_en_rise = $realtime;
+      bist_en_risen = 1;
+    end else if (A_BIST_EN === 1'b0 && bist_en_risen && !bist_en_fallen) begin
+      bist_en_fall = $realtime;
+      bist_en_fallen = 1;
+    end
 
   function automatic bit in_window();
     return stop_ns > 0.0 && $realtime >= window_from_ns && $realtime < stop_ns;
@@ -188,8 +205,12 @@ module macro_clock_edges (
         bist_clk_edges[{A_BIST_MEN, A_BIST_WEN, A_BIST_REN}]++;
     end
 
-  // One line per pin and enable state, then the edges with an unknown clock or enable
-  final
+  // The phase in every run, then in a window run one line per pin and enable state and
+  // the edges with an unknown clock or enable
+  final begin
+    $display("POWER bist_en %m rise %s fall %s",
+             bist_en_risen ? $sformatf("%0.3f", bist_en_rise) : "none",
+             bist_en_fallen ? $sformatf("%0.3f", bist_en_fall) : "none");
     if (stop_ns > 0.0) begin
       for (int state = 0; state < 8; state++)
         $display("POWER macro_edges %m A_CLK A_MEN=%b A_WEN=%b A_REN=%b %0d",
@@ -200,5 +221,6 @@ module macro_clock_edges (
                  state[2], state[1], state[0], bist_clk_edges[state]);
       $display("POWER macro_edges %m A_BIST_CLK unknown %0d", bist_clk_unknown);
     end
+  end
 
 endmodule
