@@ -45,10 +45,11 @@ RUNS = {
 # March phases of the memory BIST in their order, each window from its macros' first
 # A_BIST_EN rise to their fall in the whole jtag run
 PHASES = {
-    "phase1": ("u_snap0", "u_snap1", "u_code", "u_part0", "u_part1"),
+    "phase1": ("u_snap0", "u_snap1"),
     "phase2": ("u_snap2", "u_snap3"),
-    "phase3": ("u_acc0", "u_acc1"),
-    "phase4": ("u_acc2", "u_acc3"),
+    "phase3": ("u_code", "u_part0", "u_part1"),
+    "phase4": ("u_acc0", "u_acc1"),
+    "phase5": ("u_acc2", "u_acc3"),
 }
 
 # bench test of each window run
