@@ -103,9 +103,11 @@ Findings on the plan
        load.
      - serious
      - At most two 512x64 macros march at once.
-     - The own power check on the routed netlist (``checks/power.py``): BIST macro power
-       reads 16.6 mW against 0.76 mW at full load, but the macros' views count access
-       energy only under enable conditions, so the comparison is not settled.
+     - The own power check on the routed netlist (``checks/power.py``), which times
+       each march phase and counts the memories' clock edges: on the layout of
+       ``76acbc8`` the first phase, with the small macros beside two 512x64 macros, drew
+       101.5% of full load. Commit ``47d7fe7`` gives the small macros a phase of their
+       own; its layout is the next run.
    * - DR-14
      - Centred macro pairs leave 21 um where a 40 um halo is needed.
      - serious

@@ -61,3 +61,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 
      - 
+   * - full-signoff-2 (frozen RTL)
+     - 76acbc8
+     - GDS, sealed and filled
+     - +1.068
+     - 0
+     - +0.091 (fast)
+     - 0
+     - 0 (drc pass)
+     - 1.37 (52.8%)
