@@ -77,19 +77,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lmap entry [lrange $ordered $first $last] { list [lindex $entry 0] [lindex $entry 3] }]
 
-  # No chain ends on a synchronizer's first stage, nor on a flop without a
-  # reset, which would leave scan_out unknown after rst_n in functional mode.
-  # Such a last flop trades places with the nearest earlier flop that is
-  # neither.
-  set end [expr {[llength $members] - 1}]
-  if {![good_chain_end [lindex $members $end 1]]} {
+  # No chain or clock segment of a chain ends on a synchronizer's first stage,
+  # which would then feed the lockup latch too, nor does a chain end on a flop
+  # without a reset, which would leave scan_out unknown after rst_n in
+  # functional mode. Such a last flop trades places with the nearest earlier
+  # flop of its segment that is neither.
+  set last_member [expr {[llength $members] - 1}]
+  for {set end 0} {$end <= $last_member} {incr end} {
+    set rank [lindex $members $end 0]
+    if {$end < $last_member && [lindex $members [expr {$end + 1}] 0] == $rank} continue
+    if {[good_chain_end [lindex $members $end 1]]} continue
     for {set swap [expr {$end - 1}]} {$swap >= 0} {incr swap -1} {
-      if {[lindex $members $swap 0] == [lindex $members $end 0] && [good_chain_end [lindex $members $swap 1]]} break
+      if {[lindex $members $swap 0] == $rank && [good_chain_end [lindex $members $swap 1]]} break
     }
     if {$swap < 0} { stage_fail "chain $chain has no flop with a reset that is no synchronizer" }
     set moved [lindex $members $swap]
-    set members [lreplace $members $swap $swap]
-    lappend members $moved
+    set members [linsert [lreplace $members $swap $swap] $end $moved]
   }
 
   set feed [core_net_of_pad [pad_of_port "scan_in\[$chain\]"] p2c]
