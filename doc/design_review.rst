@@ -107,7 +107,8 @@ Findings on the plan
        each march phase and counts the memories' clock edges: on the layout of
        ``76acbc8`` the first phase, with the small macros beside two 512x64 macros, drew
        101.5% of full load. Commit ``47d7fe7`` gives the small macros a phase of their
-       own; its layout is the next run.
+       own, and on the layout of ``a0a7fd3`` the highest phase draws 80.2% of full load
+       (``runs/full-signoff-3.rst``).
    * - DR-14
      - Centred macro pairs leave 21 um where a 40 um halo is needed.
      - serious

@@ -574,7 +574,9 @@ synthesized area by 1.25, and rounds the side up to whole rows and site columns
 The RTL is frozen at commit ``abd0428``. The core and die below are derived from the
 netlist of that RTL and are fixed in the flow settings (``CORE_SIDE``), so that later
 netlists keep the floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. One such change followed: ``47d7fe7`` gives the small macros
+a BIST phase of their own, because the power check found the first phase above full
+load. Its netlist (1.032 mm2 of standard cells) gives the same side.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +603,8 @@ finding or a failing test.
      - 3,084.48 um
      - core plus two rings
 
-The routed layout of the frozen RTL holds 1.381 mm2 of standard cells without fill, a
-growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signoff-2.rst``).
+The routed layout of ``a0a7fd3`` holds 1.378 mm2 of standard cells without fill, a
+growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signoff-3.rst``).
 
 * The eight 512x64 macros stand two to an edge, flush with the core, pins facing inward,
   in a pinwheel. Each pair is butted into one corner and the two macros of a pair leave

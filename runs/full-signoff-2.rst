@@ -7,7 +7,7 @@ routed, sealed and filled layout of the frozen RTL, built by ``make gds`` from c
 the committed file. The run started at 10:04 and ended after 99 minutes. It is the first
 full run that reached every check.
 
-.. image:: layout.png
+.. image:: layout-76acbc8.png
    :width: 320
    :alt: routed layout of commit 76acbc8
 
@@ -99,7 +99,7 @@ difference that the check found comes through those registers: the partial memor
 data inputs and the 318 undecided registers downstream of the partials. The equivalence
 check of the placed netlist against the RTL (``make equiv``) proves them. We list them
 under ``[[retimed]]`` in the sign-off configuration, so that what they feed rests on the
-check's random runs; the rtl check is rerun on its own below.
+check's random runs. The third full run judged that (``runs/full-signoff-3.rst``).
 
 Not run or not judged here
 --------------------------

@@ -6,7 +6,7 @@ sealed and filled layout of commit ``25b46e3`` (``NUM_PHASES = 24``), from a cle
 checkout of that commit. It started at 07:32 and was stopped after about 100 minutes
 with the gate-level checks still running. The checks below had reported by then.
 
-.. image:: layout.png
+.. image:: layout-379ceb7.png
    :width: 320
    :alt: routed layout of commit 379ceb7
 

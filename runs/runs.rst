@@ -70,3 +70,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 0 (drc pass)
      - 1.37 (52.8%)
+   * - full-signoff-3 (five-phase BIST)
+     - a0a7fd3
+     - GDS, sealed and filled
+     - +1.464
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0 (drc pass)
+     - 1.38 (52.8%)
