@@ -32,9 +32,9 @@ module correlator_array #(
   logic [WINDOW_BITS-1:0] window;
   logic [1:0]             offset;
   logic [WINDOW_BITS-1:0] window_aligned;
-  logic [1:0]             phase_negate [NUM_PHASES];
-  logic [1:0]             phase_differ [NUM_PHASES];
-  logic                   phase_first [NUM_PHASES];
+  logic [NUM_PHASES-1:0][1:0] phase_negate;
+  logic [NUM_PHASES-1:0][1:0] phase_differ;
+  logic [NUM_PHASES-1:0]      phase_first;
 
   assign window_load = rot_ctrl[4];
   assign window_shift = rot_ctrl[0] & ~rot_ctrl[4];
@@ -90,8 +90,8 @@ module correlator_array #(
     end
   end
 
-  logic [23:0] copy_i [GROUPS];
-  logic [23:0] copy_q [GROUPS];
+  logic [GROUPS-1:0][23:0] copy_i;
+  logic [GROUPS-1:0][23:0] copy_q;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_copy
     always_ff @(posedge clk or negedge rst_n) begin
@@ -127,11 +127,13 @@ module correlator_array #(
   end
 
   // PHASES
-  logic signed [15:0] acc_i [NUM_PHASES];
-  logic signed [15:0] acc_q [NUM_PHASES];
-  logic signed [15:0] shadow_i [NUM_PHASES];
-  logic signed [15:0] shadow_q [NUM_PHASES];
-  logic               draining;
+  // The register arrays of this unit are packed, so that the RTL reader of
+  // the equivalence checks and synthesis name their bits alike.
+  logic [NUM_PHASES-1:0][15:0] acc_i;
+  logic [NUM_PHASES-1:0][15:0] acc_q;
+  logic [NUM_PHASES-1:0][15:0] shadow_i;
+  logic [NUM_PHASES-1:0][15:0] shadow_q;
+  logic                        draining;
 
   for (genvar k = 0; k < NUM_PHASES; k++) begin : g_phase
     logic [1:0]         negate;
