@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                       # twice the planned 32,000 standard cells
+cells = 64000                       # ceiling: the first synthesis gave 53,548 logic cells at 24 phases
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -81,3 +81,9 @@ against = "pin"
 [[goal]]
 figure = "bench_grid_cycles"
 max = 91000                         # one dwell at L = 1,024 with 24 phases: 22 passes of 4,096 cycles and the last FFT
+
+# OUTLINE
+# Fixed at RTL freeze: a square core of 2,298.24 um at 52% utilization in a die of 3,084.48 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9514017
