@@ -189,6 +189,46 @@ TIMING_INPUTS = flow/timing.tcl flow/constraints.tcl flow/common.tcl
 $(TIMING_DIR)/%.rpt: $(STAGE_DIR)/8_detail.odb constraints/%.sdc $(TIMING_INPUTS)
 	$(call timing_run,$*,$*,8_detail,ideal,slow)
 
+# EXCEPTION CENSUS
+# The endpoints under each exception and case analysis of every sign-off
+# mode, on the final database, by file and line. It stops where one covers a
+# path between two registers of one clock, and the bad case adds such a one.
+CENSUS_DIR       = $(BUILD)/census
+CENSUS_STAGE     = eco
+CENSUS_THREADS   = 2
+CENSUS_SDC_func  = constraints/func.sdc constraints/func_static.sdc
+CENSUS_SDC_bist  = constraints/bist.sdc
+CENSUS_SDC_shift = constraints/shift.sdc
+CENSUS_BAD_SDC   = tests/cases/census_bad/register_false_path.sdc
+
+.PHONY: census census-bad
+census: $(foreach mode,$(TIMING_MODES),$(CENSUS_DIR)/$(mode).tsv)
+	@{ head -1 $(CENSUS_DIR)/func.tsv; for mode in $(TIMING_MODES); do tail -n +2 $(CENSUS_DIR)/$$mode.tsv; done; } \
+	  > $(CENSUS_DIR)/census.tsv
+	@cat $(foreach mode,$(TIMING_MODES),$(CENSUS_DIR)/$(mode).summary) | tee $(CENSUS_DIR)/summary.txt
+	@awk -F'\t' 'NR > 1 && $$3 != "set_case_analysis" { excepted += $$5 } END { print "excepted endpoints " excepted }' \
+	  $(CENSUS_DIR)/census.tsv | tee -a $(CENSUS_DIR)/summary.txt
+
+census_run = CENSUS_MODE=$(1) CENSUS_SDC="$(2)" CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_DIR=$(3) \
+  $(PNR_RUN) -log $(3)/$(1).log flow/exceptions.tcl > /dev/null 2>&1
+
+$(CENSUS_DIR)/%.tsv $(CENSUS_DIR)/bad/func.log: private THREADS = $(CENSUS_THREADS)
+$(CENSUS_DIR)/%.tsv: $(STAGE_DIR)/$(CENSUS_STAGE).odb flow/exceptions.tcl flow/common.tcl \
+    $(CENSUS_SDC_func) $(CENSUS_SDC_bist) $(CENSUS_SDC_shift)
+	@mkdir -p $(CENSUS_DIR)
+	$(call census_run,$*,$(CENSUS_SDC_$*),$(CENSUS_DIR)) || \
+	  (grep -E 'STAGE FAIL|census:|Error|ERROR' $(CENSUS_DIR)/$*.log | head -20; exit 1)
+	@grep '^census: $* ' $(CENSUS_DIR)/$*.log | sed 's/^census: //' > $(CENSUS_DIR)/$*.summary
+
+census-bad: $(CENSUS_DIR)/bad/func.log
+$(CENSUS_DIR)/bad/func.log: FORCE $(STAGE_DIR)/$(CENSUS_STAGE).odb
+	@mkdir -p $(CENSUS_DIR)/bad
+	@if $(call census_run,func,$(CENSUS_SDC_func) $(CENSUS_BAD_SDC),$(CENSUS_DIR)/bad); then \
+	  echo "census bad case: the census passed"; exit 1; fi
+	@grep -q 'exceptions on register paths inside one clock' $@ || \
+	  { echo "census bad case: failed for another reason"; tail -5 $@; exit 1; }
+	@grep '^census:' $@
+
 # SCAN CAPTURE
 # A project report, not a sign-off mode: clk and sample_clk pulsed on one
 # tester edge, on the first database with clock trees, at both corners.
@@ -200,6 +240,48 @@ capture: $(TIMING_DIR)/capture_slow.rpt $(TIMING_DIR)/capture_fast.rpt
 
 $(TIMING_DIR)/capture_%.rpt: $(STAGE_DIR)/9_cts.odb constraints/capture.sdc $(TIMING_INPUTS)
 	$(call timing_run,capture,capture_$*,9_cts,propagated,$*)
+
+# The same on the final routed database, with the parasitics that sign-off
+# extracted at each corner, the larger RC with the slow libraries and the
+# smaller with the fast ones. make signoff must have run on this layout
+# first. Each corner is a session of its own.
+CAPTURE_STAGE         = eco
+CAPTURE_PARASITICS    = build/signoff/full/parasitics
+PARASITICS_slow       = $(CAPTURE_PARASITICS)/slow_1p08V_125C.spef
+PARASITICS_fast       = $(CAPTURE_PARASITICS)/fast_1p32V_m40C.spef
+ROUTED_TIMING_THREADS = 2
+
+# In shift rst_n reaches every clear through the bypass of the reset
+# synchronizers, bounded only by a maximum delay. The reset report times it
+# instead as a tester input against clk, for recovery and removal. It may
+# change no sooner than 5 ns after the rising edge at the pads: on the edge
+# itself, removal at the synchronizers' own flops fails by about 1.8 ns.
+SHIFT_RESET_INPUT = 10.0 5.0
+
+.PHONY: capture-routed shift-reset
+capture-routed: $(TIMING_DIR)/capture_routed_slow.rpt $(TIMING_DIR)/capture_routed_fast.rpt
+	@for corner in slow fast; do \
+	  cat $(TIMING_DIR)/capture_routed_$$corner.summary; \
+	  sed -n '/^PATHS BETWEEN CLOCKS/,/^Startpoint/p' $(TIMING_DIR)/capture_routed_$$corner.rpt | grep -v '^Startpoint'; \
+	  sed -n '/^WORST PATHS BETWEEN CLOCKS/,/^$$/p' $(TIMING_DIR)/capture_routed_$$corner.rpt | grep -E 'slack|clk +sample_clk|sample_clk +clk'; \
+	done
+
+shift-reset: $(TIMING_DIR)/shift_reset_slow.rpt $(TIMING_DIR)/shift_reset_fast.rpt
+	@cat $(TIMING_DIR)/shift_reset_slow.summary $(TIMING_DIR)/shift_reset_fast.summary
+
+define routed_timing_rule
+$(TIMING_DIR)/capture_routed_$(1).rpt $(TIMING_DIR)/shift_reset_$(1).rpt: private THREADS = $(ROUTED_TIMING_THREADS)
+$(TIMING_DIR)/capture_routed_$(1).rpt $(TIMING_DIR)/shift_reset_$(1).rpt: export TIMING_SPEF = $(PARASITICS_$(1))
+$(TIMING_DIR)/capture_routed_$(1).rpt: export TIMING_CROSSING_PATHS = 5
+$(TIMING_DIR)/shift_reset_$(1).rpt: export TIMING_RESET_INPUT = $(SHIFT_RESET_INPUT)
+
+$(TIMING_DIR)/capture_routed_$(1).rpt: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_$(1)) constraints/capture.sdc $(TIMING_INPUTS)
+	$$(call timing_run,capture,capture_routed_$(1),$(CAPTURE_STAGE),propagated,$(1))
+
+$(TIMING_DIR)/shift_reset_$(1).rpt: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_$(1)) constraints/shift.sdc $(TIMING_INPUTS)
+	$$(call timing_run,shift,shift_reset_$(1),$(CAPTURE_STAGE),propagated,$(1))
+endef
+$(foreach corner,slow fast,$(eval $(call routed_timing_rule,$(corner))))
 
 PICTURE_PNG ?= $(BUILD)/layout.png
 picture: $(STAGE_DIR)/8_detail.odb

@@ -10,10 +10,70 @@ set report_name $::env(TIMING_REPORT)
 set sdc_file $::env(TIMING_SDC)
 set out $::env(TIMING_DIR)
 file mkdir $out
+
+# RESET AGAINST THE SHIFT CLOCK
+# For the reset report, rst_n leaves the host port's bound and hold cut in a
+# copy of the constraints, and gets a tester delay against clk, so that its
+# release is checked for recovery and removal at every clear it reaches.
+set reset_input [expr {[info exists ::env(TIMING_RESET_INPUT)] ? $::env(TIMING_RESET_INPUT) : ""}]
+if {$reset_input ne ""} {
+  set source [open $sdc_file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set taken 0
+  set copy_path $out/$report_name.sdc
+  set copy [open $copy_path w]
+  foreach line $lines {
+    if {[regexp {^set_(max_delay|false_path|input_delay) .*get_ports \{[^\}]*\mrst_n\M} $line]} {
+      regsub {\s*\mrst_n\M} $line {} line
+      incr taken
+    }
+    puts $copy $line
+  }
+  close $copy
+  if {$taken == 0} { stage_fail "reset report: no constraint of rst_n found in $sdc_file" }
+  set sdc_file $copy_path
+}
+
 source flow/constraints.tcl
 if {$propagated} { set_propagated_clock [all_clocks] }
+if {$reset_input ne ""} {
+  lassign $reset_input reset_late reset_early
+  set_input_delay -clock clk -max $reset_late [get_ports rst_n]
+  set_input_delay -clock clk -min $reset_early [get_ports rst_n]
+}
 check_constraints $out/$report_name.setup.rpt
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database reads an extraction of its own wires. Only nets that
+# load nothing, and the bond wires from the ports to the pads, may go
+# without parasitics.
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+  set parasitics "parasitics of $::env(TIMING_SPEF)"
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    stage_fail "partly annotated nets in $::env(TIMING_SPEF)"
+  }
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    if {[llength [get_ports -quiet $name]]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend missing $name
+      continue
+    }
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    lappend missing $name
+  }
+  if {[llength $missing]} { stage_fail "loaded nets without parasitics: [lrange $missing 0 9]" }
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # Unit of a register or pin: the instance under u_core, with its generate
 # scope; ports and the pad ring count as the top.
@@ -106,7 +166,7 @@ set summary [format "%-14s setup WNS %8.3f ns TNS %10.3f ns   hold WNS %8.3f ns 
 
 set report [open $out/$report_name.rpt w]
 puts $report "mode $mode, constraints $sdc_file, stage $::env(TIMING_STAGE), $::env(TIMING_CORNER) corner,\
-  placement parasitics, $::env(TIMING_CLOCKS) clocks"
+  $parasitics, $::env(TIMING_CLOCKS) clocks"
 puts $report $summary
 puts $report "\nWORST SETUP PATHS\n[path_table max]"
 puts $report "\nWORST HOLD PATHS\n[path_table min]"
@@ -116,3 +176,61 @@ close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $out/$report_name.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $out/$report_name.rpt
 puts "timing: $summary"
+
+# WORST PATHS BETWEEN CLOCKS
+if {[info exists ::env(TIMING_CROSSING_PATHS)]} {
+  set lines [list [format "%-8s %-11s %-11s %-6s %-18s %-18s %5s %5s  %s -> %s" \
+    slack launch capture check start_unit end_unit cells logic startpoint endpoint]]
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  foreach launch $clocks {
+    foreach capture $clocks {
+      if {$launch eq $capture} continue
+      foreach kind {max min} {
+        foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $kind \
+            -group_path_count $::env(TIMING_CROSSING_PATHS) -endpoint_path_count 1 -sort_by_slack] {
+          set start [get_full_name [get_property $path_end startpoint]]
+          set end [get_full_name [get_property $path_end endpoint]]
+          lassign [path_depth $path_end] cells logic
+          lappend lines [format "%8.3f %-11s %-11s %-6s %-18s %-18s %5d %5d  %s -> %s" \
+            [get_property $path_end slack] $launch $capture [expr {$kind eq "max" ? "setup" : "hold"}] \
+            [unit_of $start] [unit_of $end] $cells $logic $start $end]
+        }
+      }
+    }
+  }
+  set report [open $out/$report_name.rpt a]
+  puts $report "\nWORST PATHS BETWEEN CLOCKS\n[join $lines \n]"
+  close $report
+}
+
+# RESET RECOVERY AND REMOVAL
+if {$reset_input ne ""} {
+  set lines [list [format "%-8s %8s %8s %9s  %s" check worst_ns failing endpoints worst_endpoint]]
+  set figures {}
+  foreach {kind check} {max recovery min removal} {
+    set paths [find_timing_paths -from [get_ports rst_n] -path_delay $kind -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $paths]} { stage_fail "reset report: no $check check from rst_n" }
+    set worst ""
+    set failing 0
+    set clears 0
+    foreach path_end $paths {
+      set slack [get_property $path_end slack]
+      set end [get_full_name [get_property $path_end endpoint]]
+      if {[string match */RESET_B $end]} { incr clears }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_end $end
+      }
+      if {$slack < 0} { incr failing }
+    }
+    lappend lines [format "%-8s %8.3f %8d %9d  %s" $check $worst $failing [llength $paths] $worst_end]
+    lappend figures "$check WNS [format %.3f $worst] ns over [llength $paths] endpoints ($clears clears)"
+  }
+  set report [open $out/$report_name.rpt a]
+  puts $report "\nRESET FROM THE PAD\nrst_n input delay $reset_input ns against clk, as the tester drives it\n[join $lines \n]"
+  close $report
+  report_checks -from [get_ports rst_n] -path_delay max -fields {slew cap fanout} -digits 3 >> $out/$report_name.rpt
+  report_checks -from [get_ports rst_n] -path_delay min -fields {slew cap fanout} -digits 3 >> $out/$report_name.rpt
+  puts "timing: $report_name rst_n [join $figures {, }]"
+}
