@@ -191,8 +191,31 @@ Second review of the plan
      - In scan capture, ``sample_clk`` and ``clk`` flops exchange data with no hold
        check.
      - minor
-     - Patterns pulse one of the two clocks in each capture cycle, as the
-       specification's clock section requires.
-     - ``make capture`` times the two clocks as one pair with ``scan_en`` low: no path
-       misses hold after the clock tree (+0.21 ns at the fast corner). The rule stays
-       until the routed layout is checked the same way.
+     - The two clocks are timed as one pair in capture mode on the routed layout with
+       extracted parasitics, so patterns may pulse both in one capture cycle.
+     - ``make capture-routed`` in ``make signoff``: no check fails at the slow or fast
+       corner (full sign-off 4).
+   * - DR-26
+     - Sign-off's RTL comparison names the bits of unpacked register arrays by flat
+       index and synthesis by element, so 1,488 correlator registers paired by no
+       name and the check stayed undecided.
+     - minor
+     - The correlator's register arrays are declared packed (RTL change after
+       freeze, with the sign-off report as its reason).
+     - rtl check of full sign-off 4, with no renamed registers listed.
+   * - DR-27
+     - In shift and capture, ``rst_n`` reaches every clear through the reset bypass
+       with no recovery or removal check, and a change on the clock edge fails
+       removal at the synchronizers' first flops.
+     - minor
+     - The specification's DFT section allows ``rst_n`` to change only while the
+       clocks are stopped or 5 ns to 10 ns after their rising edge.
+     - ``make shift-reset`` in ``make signoff`` times that window at both corners.
+   * - DR-28
+     - The interface specification gave the host 15 ns of ``spi_miso`` setup with the
+       pads included, but counted only the ``clk`` cycles.
+     - minor
+     - The figure is 7 ns at a 50 ns low phase, with the input path, the output flop
+       and the pad counted, as the integration notes derive.
+     - Derived from sign-off's port timing and the kit's I/O Liberty; not simulated
+       with delays.

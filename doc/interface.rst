@@ -165,8 +165,9 @@ The SPI inputs are oversampled through ``sync_2ff`` on ``clk``. ``spi_sck`` must
 high and low for at least 45 ns each, ``spi_cs_n`` must fall at least 50 ns before the
 first rising edge of ``spi_sck`` and rise at least 50 ns after its last falling edge,
 and ``spi_cs_n`` stays high for at least 100 ns between frames. With ``spi_sck`` low
-for 50 ns the host samples ``spi_miso`` at least 15 ns after it has changed, pad
-included.
+for 50 ns the host samples ``spi_miso`` at least 7 ns after it has changed at the pin.
+The integration notes derive that figure from 4 ``clk`` cycles, the input pad and
+synchronizer setup (1.54 ns) and the output flop and pad (5.74 ns) at the slow corner.
 
 A frame that starts while ``rst_n`` is low, or whose ``spi_cs_n`` falls before the
 third rising edge of ``clk`` after ``rst_n`` rises, is ignored until ``spi_cs_n``

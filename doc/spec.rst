@@ -52,9 +52,10 @@ synchronous pair. There are no generated clocks. Rate changes use clock enables.
   (``sg13g2_mux2_1``), so that synthesis cannot merge ``rst_n`` into the released
   reset of the functional path.
 
-Pattern generation must pulse only one of ``clk`` and ``sample_clk`` in each capture
-cycle and hold the other still, because the paths from ``sample_fifo`` storage into the
-``clk`` domain are not timed for hold as a synchronous pair.
+In a capture cycle the tester may pulse ``clk`` and ``sample_clk`` together. The paths
+between them, the ``sample_fifo`` storage into the ``clk`` domain among them, are timed
+as one synchronous pair on the routed layout with extracted parasitics at the slow and
+fast corners (``make capture-routed``), and every check there must pass.
 
 Data flow
 ---------
@@ -561,6 +562,67 @@ synthesis, with a lockup latch where a chain passes between ``clk`` and ``sample
 The TAP is left off the chains and is tested through its own port. No chain ends on the
 first stage of a synchronizer. The RTL carries the scan ports, with ``scan_out`` tied
 low until stitching.
+
+With ``test_mode`` high, ``rst_n`` reaches the clear of every flop through the bypass of
+its ``reset_sync``. Patterns change ``rst_n`` only while ``clk`` and ``sample_clk`` are
+stopped, or between 5 ns and 10 ns after their rising edge at the pads. ``make
+shift-reset`` times that window for recovery and removal at every clear on the routed
+layout. A change on the edge itself fails removal at the synchronizers' first flops (by
+1.8 ns at the slow corner on the layout of ``a0a7fd3``).
+
+Size
+----
+
+The requirements ask for about 32,000 standard cells, and the plan split that figure
+over the units. The first synthesis of the complete RTL found every unit but the TAP
+and BIST above its share, at each accepted phase count (the first-synthesis record,
+section Cells by unit). The overrun comes from the state that the function needs and
+not from the phase count. Tracking holds about 4,150 registers, the correlator array
+costs about 400 cells a phase, ``fft16`` is sized for any 16-bit partial and the
+register file's read mux has about 2,260 inputs. Synthesis also keeps every register
+as written (about 5% more cells), so that the register-by-register checks find them.
+
+The planned size is therefore about 54,000 logic cells at ``NUM_PHASES = 24``, which
+is the first synthesis's 53,548 rounded up. Logic cells are the standard cells other
+than buffers, ties, pads, fill and macros, as sign-off counts them. The design is
+neither padded nor cut to reach a figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - First synthesis, ``N = 24``
+   * - ``correlator_array``
+     - 10,000
+     - 11,471
+   * - rotator, snapshot, code and partial stores
+     - 2,000
+     - 3,356
+   * - ``fft16``, ``power_accum``, ``peak_sort``
+     - 7,000
+     - 12,226
+   * - tracking (four channels, loop, seed)
+     - 6,500
+     - 15,985
+   * - ``frontend``, ``sample_fifo``
+     - 1,500
+     - 3,592
+   * - ``spi_slave``, ``regfile``, ``search_ctrl``
+     - 3,000
+     - 6,813
+   * - ``jtag_tap``, ``mbist``
+     - 2,000
+     - 1,235
+   * - wrappers, gates, synchronizers, pads, glue
+     - 
+     - 1,788
+   * - all cells
+     - 32,000
+     - 56,466
+   * - logic cells
+     - 32,000
+     - 53,548
 
 Floorplan
 ---------
