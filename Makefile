@@ -296,6 +296,7 @@ clean:
 	rm -rf $(BUILD)
 
 -include flow/route.mk
+-include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off's function checks run from the sources

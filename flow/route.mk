@@ -111,29 +111,6 @@ route: $(STAGE_DIR)/11_droute.odb
 finish: $(STAGE_DIR)/final.def
 gds: $(STAGE_DIR)/final.gds
 
-# HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, one Liberty view a corner, SPEF and SDC of the
-# final layout, for the integration of the chip.
-VIEW_DIR  = $(BUILD)/views
-TYP_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-            $(foreach m,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_typ  = $(TYP_LIBS)
-VIEW_LIBS_fast = $(FAST_LIBS)
-.PHONY: views
-views: $(foreach corner,slow typ fast,$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) $(STAGE_DIR)/final.gds
-	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
-	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
-	@ls $(VIEW_DIR)
-
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(STAGE_DIR)/$(FINAL_STAGE).odb flow/14_views.tcl flow/constraints.tcl $(FUNC_SDC)
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_STAGE=$(FINAL_STAGE) \
-	  $(PNR_RUN) -log $(VIEW_DIR)/views_$*.log flow/14_views.tcl > /dev/null 2>&1 || \
-	  (grep -E 'STAGE FAIL|Error|ERROR' $(VIEW_DIR)/views_$*.log | head -20; tail -5 $(VIEW_DIR)/views_$*.log; exit 1)
-	@grep -E '^views:' $(VIEW_DIR)/views_$*.log
-
 # ECO
 # A scripted round on the finished database for the last violations. It
 # writes its own database and DEF, and leaves the finish stage's as they are.
@@ -167,7 +144,8 @@ route-picture: $(STAGE_DIR)/final.def
 	@ls -l $(BUILD)/layout_routed.png
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks. Make
+# The whole sign-off on the final layout, then the project's own checks, the
+# routed timing reports that read sign-off's parasitics, and the views. Make
 # stops on a failing verdict, while an open one exits 0 as sign-off does.
 # --record renews runs/signoff.csv, which a change of figures must commit.
 SIGNOFF_OUT    = build/signoff/full
@@ -175,8 +153,9 @@ SIGNOFF_CORES  = 8
 SIGNOFF_RECORD ?=
 signoff: $(STAGE_DIR)/final.gds
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion check-power \
-	  SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
+	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion \
+	  census census-bad capture-routed shift-reset views views-readback pinout-bad views-readback-bad \
+	  check-power SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
 
 # POWER
 # Each workload's power on the final netlist with extracted parasitics, and
@@ -189,3 +168,11 @@ check-power: $(STAGE_DIR)/final.def
 check-power-bad: $(STAGE_DIR)/final.def
 	! $(PYTHON) checks/power.py --netlist $(STAGE_DIR)/final.v --def $(STAGE_DIR)/final.def \
 	  --work $(CHECKS)/power --threads $(POWER_THREADS) --reuse --idle-limit-pct 1
+
+# The power report by workload, generated from the power check's figures of
+# the layout measured.
+POWER_LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: power-report
+power-report: $(CHECKS)/power/figures.json
+	$(PYTHON) checks/power_report.py --figures $(CHECKS)/power/figures.json \
+	  --layout-commit $(POWER_LAYOUT_COMMIT) --output doc/power.rst
