@@ -25,6 +25,8 @@ LEFS += [os.path.join(KIT_REF, "sg13g2_sram", "lef", name + ".lef") for name in 
 LIBERTY = [CELL_LIBERTY, PAD_LIBERTY] + MACRO_LIBERTY
 SDC = os.path.join(REPOSITORY, "constraints", "func.sdc")
 SCOPE = "power_tb/bench/dut"
+SHIFT_SCOPE = "power_shift_tb/dut"
+SHIFT_SDC = os.path.join(REPOSITORY, "constraints", "shift.sdc")
 SIMULATOR = os.path.join(REPOSITORY, "tools", "power_sim.sh")
 WRAPPER = os.path.join(REPOSITORY, "checks", "power_tb.sv")
 MACRO_CLOCKS = ("A_CLK", "A_BIST_CLK")
@@ -52,8 +54,20 @@ PHASES = {
     "phase5": ("u_acc2", "u_acc3"),
 }
 
+# Scan shift at 20 MHz: its own bench in power_tb.sv, with a window after the chains
+# have filled with the streams (2,972 flops at most)
+SHIFT_WINDOW = (160000, 260000)
+
 # bench test of each window run
-TESTS = {**{run: run for run in RUNS}, **{phase: "jtag" for phase in PHASES}}
+TESTS = {**{run: run for run in RUNS}, **{phase: "jtag" for phase in PHASES}, "shift": "shift"}
+
+# Supplies at the typical corner, from the pad Liberty's voltage_map
+SUPPLIES = {"VDD": ("vdd", 1.2), "IOVDD": ("iovdd", 3.3)}
+CORNER = "typical, 1.2 V core and 3.3 V I/O, 25 C (typ_1p20V_25C, typ_1p2V_3p3V_25C)"
+
+
+def scope_of(run):
+    return SHIFT_SCOPE if run == "shift" else SCOPE
 
 
 def digest(path):
@@ -109,8 +123,9 @@ def simulate(sources, run, name, work, activity, from_ns, stop_ns, timeout):
     """Runs one bench test on the netlist from the repository root, writing the activity
     from from_ns to the end of the run, which stop_ns (when given) sets."""
     log_path = os.path.join(work, f"{name}.log")
-    command = [SIMULATOR, activity, SCOPE.replace("/", "."), str(int(round(from_ns * 1000))),
-               "--top", "power_tb", "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-I" + os.path.join(REPOSITORY, "tb"),
+    top = scope_of(run).split("/")[0]
+    command = [SIMULATOR, activity, scope_of(run).replace("/", "."), str(int(round(from_ns * 1000))),
+               "--top", top, "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-I" + os.path.join(REPOSITORY, "tb"),
                *sources, f"+test={run}", f"+window_from_ns={from_ns}"]
     if stop_ns is not None:
         command.append(f"+stop_ns={stop_ns}")
@@ -270,7 +285,7 @@ BIST_EN_LINE = re.compile(r"^POWER bist_en (.+?) rise (none|\d+\.\d+) fall (none
 
 def macro_of(run, scope, line, macro_pins):
     """The netlist macro that a bound counter's scope names."""
-    prefix = SCOPE.replace("/", ".") + "."
+    prefix = scope_of(run).replace("/", ".") + "."
     scope = scope.replace("\\", "").replace(" ", "")
     if not scope.startswith(prefix) or "." not in scope[len(prefix):]:
         raise CheckError(f"{run}: macro line outside the chip, {line!r}")
@@ -438,11 +453,11 @@ def clean_saif(source, target, window_ps, nets):
 
 
 # POWER
-def openroad(work, name, environment, timeout):
+def openroad(work, name, environment, timeout, libraries=None):
     log_path = os.path.join(work, f"{name}.openroad.log")
     env = dict(os.environ, **environment)
     env["POWER_LEFS"] = " ".join(LEFS)
-    env["POWER_LIBS"] = " ".join(LIBERTY)
+    env["POWER_LIBS"] = " ".join(libraries or LIBERTY)
     command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
                os.path.join(REPOSITORY, "checks", "power.tcl")]
     with open(log_path, "w") as log:
@@ -528,6 +543,97 @@ def parse_power(text, log_path, macro_pins):
     return groups, macros, stopped_groups, stopped_macros, 100.0 * annotated / total if total else 0.0
 
 
+def parse_columns(text, name, log_path):
+    """Internal, switching, leakage and total power of each group in mW."""
+    columns = {}
+    for line in section(text, name, log_path).splitlines():
+        match = re.match(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+        if match and match.group(1) in GROUPS:
+            values = [float(value) * 1000.0 for value in match.group(2, 3, 4, 5)]
+            columns[match.group(1)] = dict(zip(("internal", "switching", "leakage", "total"), values))
+    missing = set(GROUPS) - set(columns)
+    if missing:
+        raise CheckError(f"power report {name.lower()} without {sorted(missing)} in {log_path}")
+    return columns
+
+
+def parse_pads(text, log_path):
+    """Each pad's cell and its internal, switching, leakage and total power in mW."""
+    cells = {}
+    pads = {}
+    for line in section(text, "PADS", log_path).splitlines():
+        named = re.match(r"^(\S+) (sg13g2_IOPad\w+)\s*$", line)
+        row = re.match(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$", line)
+        if named:
+            cells[named.group(1).replace("\\", "")] = named.group(2)
+        elif row:
+            values = [float(value) * 1000.0 for value in row.group(1, 2, 3, 4)]
+            pads[row.group(5).replace("\\", "")] = dict(zip(("internal", "switching", "leakage", "total"), values))
+    if not cells or set(cells) != set(pads):
+        raise CheckError(f"{log_path}: {len(cells)} pads listed and {len(pads)} in the pad report")
+    for name, cell in cells.items():
+        pads[name]["cell"] = cell
+    return pads
+
+
+def pad_liberty(source, supply, target):
+    """A copy of the pad Liberty that keeps the internal and leakage power groups of one
+    supply pin and drops those of the others."""
+    with open(source) as handle:
+        text = handle.read()
+    kept = dropped = 0
+    pieces = []
+    position = 0
+    for match in re.finditer(r"\b(?:internal_power|leakage_power)\s*\(\s*\)\s*\{", text):
+        if match.start() < position:
+            raise CheckError(f"{source}: a power group inside another at offset {match.start()}")
+        depth = 0
+        end = match.end() - 1
+        while True:
+            if end >= len(text):
+                raise CheckError(f"{source}: unbalanced braces after offset {match.start()}")
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+            if depth == 0:
+                break
+        pin = re.findall(r"related_pg_pin\s*:\s*\"?(\w+)", text[match.start():end])
+        if len(pin) != 1:
+            raise CheckError(f"{source}: a power group at offset {match.start()} names {len(pin)} supply pins")
+        pieces.append(text[position:match.start()])
+        if pin[0] == supply:
+            pieces.append(text[match.start():end])
+            kept += 1
+        else:
+            dropped += 1
+        position = end
+    pieces.append(text[position:])
+    if not kept or not dropped:
+        raise CheckError(f"{source}: {kept} power groups of {supply} and {dropped} of other supplies")
+    with open(target, "w") as handle:
+        handle.write("".join(pieces))
+    return kept, dropped
+
+
+def supply_split(pads, io_pads):
+    """Power of the pads on the I/O supply in mW: the internal and leakage power of the
+    session with the iovdd groups alone, and the switching power of the nets that a pad
+    drives at its pad pin. An input pad drives only the core side (p2c, on vdd)."""
+    io_mw = 0.0
+    for name, pad in pads.items():
+        if name not in io_pads:
+            raise CheckError(f"pad {name} is missing from the iovdd session")
+        io = io_pads[name]
+        if abs(io["switching"] - pad["switching"]) > 1e-9 + 1e-6 * pad["switching"]:
+            raise CheckError(f"pad {name}: the iovdd session gives other switching power, {io['switching']} "
+                             f"against {pad['switching']} mW")
+        cell = pad["cell"]
+        if "InOut" in cell:
+            raise CheckError(f"pad {name}: {cell} drives both supplies' nets, which the split does not separate")
+        drives_pad = "Out" in cell
+        io_mw += io["internal"] + io["leakage"] + (pad["switching"] if drives_pad else 0.0)
+    return io_mw
+
+
 def bench_failures(text, before_ns):
     failures = []
     for line in text.splitlines():
@@ -556,6 +662,7 @@ def main():
                              "one that it cannot read or price")
     arguments = parser.parse_args()
     started = time.time()
+    started_text = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(started))
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     times = {}
@@ -569,8 +676,14 @@ def main():
         wrapper_digest = digest(WRAPPER)
         inputs = {path: (os.path.getmtime(path), os.path.getsize(path)) for path in (arguments.netlist, arguments.layout)}
         netlist_digest = digest(arguments.netlist)
+        layout_digest = digest(arguments.layout)
         commit = subprocess.run(["git", "-C", REPOSITORY, "log", "-1", "--format=%h"], capture_output=True,
                                 text=True).stdout.strip()
+        check_files = [os.path.relpath(path, REPOSITORY) for path in
+                       (os.path.abspath(__file__), os.path.join(REPOSITORY, "checks", "power.tcl"), WRAPPER)]
+        modified = subprocess.run(["git", "-C", REPOSITORY, "status", "--porcelain", "--", *check_files],
+                                  capture_output=True, text=True).stdout.split("\n")
+        modified = sorted(line[3:] for line in modified if line.strip())
         overrides = {}
         for text in arguments.window:
             match = re.fullmatch(r"(\w+)=(\d+):(\d+)", text)
@@ -629,6 +742,7 @@ def main():
         found, bist_spans = phase_windows(wholes["jtag"], macro_pins, windows["jtag"])
         for phase, window in found.items():
             windows[phase] = overrides.get(phase, window)
+        windows["shift"] = overrides.get("shift", SHIFT_WINDOW)
         for run, (first, last) in windows.items():
             if last <= first:
                 raise CheckError(f"{run}: empty window {first} to {last}")
@@ -656,6 +770,7 @@ def main():
             return run, text, seconds
 
         logs = {}
+        shift_delays = {}
         for run, text, seconds in pool.map(windowed, windows):
             logs[run] = text
             times[f"{run} window run"] = seconds
@@ -677,6 +792,16 @@ def main():
                 for edge in (first, last - 1):
                     if not any(abs(rise - edge) <= 1.0 for rise in rises):
                         raise CheckError(f"workload: no irq rise at {edge} ns in the window run")
+            elif run == "shift":
+                chains = re.findall(r"^POWER shift chain (\d) delay (\d+) checked (\d+) mismatches (\d+) unknown (\d+)",
+                                    text, re.M)
+                if sorted(int(chain[0]) for chain in chains) != [0, 1, 2, 3]:
+                    raise CheckError(f"shift: the run reported {len(chains)} of 4 chains, see {work}/shift.log")
+                for chain, delay, checked, mismatches, unknown in chains:
+                    if int(delay) == 0 or int(checked) == 0 or int(mismatches) or int(unknown):
+                        raise CheckError(f"shift: scan_out[{chain}] does not repeat scan_in in the window (delay "
+                                         f"{delay}, {mismatches} of {checked} bits differ, {unknown} unknown)")
+                shift_delays = {int(chain[0]): int(chain[1]) for chain in chains}
             elif run in PHASES:
                 spans = read_bist_enables(run, text, macro_pins)
                 for macro in macro_pins:
@@ -755,15 +880,30 @@ def main():
         else:
             notes.append(f"parasitics read from {spef}, newer than the layout")
 
+        io_liberty = os.path.join(work, "pads_iovdd.lib")
+        pad_groups = pad_liberty(PAD_LIBERTY, SUPPLIES["IOVDD"][0], io_liberty)
+        notes.append(f"pads by supply: a second session per window with {pad_groups[0]} iovdd power groups of the "
+                     f"pad Liberty and without its {pad_groups[1]} vdd groups")
+
         def power(run):
             environment = dict(common, POWER_SAIF=os.path.join(work, f"{run}.saif"))
+            if run == "shift":
+                environment.update(POWER_SDC=SHIFT_SDC, POWER_SCOPE=SHIFT_SCOPE)
             run_started = time.time()
             text, log_path = openroad(work, run, environment, 3600)
-            return run, parse_power(text, log_path, macro_pins), time.time() - run_started
+            parsed = parse_power(text, log_path, macro_pins)
+            io_text, io_log = openroad(work, f"{run}.iovdd", dict(environment, POWER_PADS_ONLY="1"), 3600,
+                                       [io_liberty if path == PAD_LIBERTY else path for path in LIBERTY])
+            details = {"groups": parse_columns(text, "GROUPS", log_path),
+                       "stopped": parse_columns(text, "GROUPS STOPPED", log_path),
+                       "pads": parse_pads(text, log_path), "io_pads": parse_pads(io_text, io_log)}
+            return run, parsed, details, time.time() - run_started
 
         results = {}
-        for run, result, seconds in pool.map(power, windows):
+        details = {}
+        for run, result, detail, seconds in pool.map(power, windows):
             results[run] = result
+            details[run] = detail
             times[f"{run} power"] = seconds
         pool.shutdown()
 
@@ -782,7 +922,7 @@ def main():
     figures = {}
     report = [f"Power of {arguments.netlist} and {arguments.layout}",
               f"netlist md5 {netlist_digest}, repository at {commit}",
-              f"typical corner, func constraints, parasitics {spef}",
+              f"typical corner, func constraints (shift constraints for the shift run), parasitics {spef}",
               "macros: the power tool's figure with the macro clock pins stopped, plus the clock pins' counted "
               "energy over the window; 'tool' columns are the power tool's own figures", ""]
     report.append(f"{'run':<10}{'window ns':>22}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}{'pads mW':>9}"
@@ -799,7 +939,7 @@ def main():
                       for name in macro_pins if name in stopped_macros}
         enabled = sorted(name for name, pins in enables[run].items() if pins["A_MEN"][0] > 0)
         bist_enabled = sorted(name for name, pins in enables[run].items() if pins["A_BIST_MEN"][0] > 0)
-        whole_text = wholes[TESTS[run]]
+        whole_text = wholes[TESTS[run]] if TESTS[run] in wholes else logs[run]
         failures = bench_failures(whole_text, last)
         if annotated_pct < ANNOTATED_MIN_PCT:
             problems.append(f"{run}: {annotated_pct:.1f}% of pins annotated, under {ANNOTATED_MIN_PCT:g}%")
@@ -822,6 +962,34 @@ def main():
                                           for pin, counts in pins.items()}
                                   for macro, pins in edges[run].items()},
                         "bench_failures_in_window": len(failures), "whole_run_passed": passed}
+
+        # breakdown by group, the macros corrected, and by supply
+        columns = details[run]["groups"]
+        corrected = {group.lower(): dict(values) for group, values in columns.items()}
+        corrected["macro"] = dict(details[run]["stopped"]["Macro"])
+        corrected["total"] = dict(details[run]["stopped"]["Total"])
+        for group in ("macro", "total"):
+            corrected[group]["internal"] += counted
+            corrected[group]["total"] += counted
+        io_mw = supply_split(details[run]["pads"], details[run]["io_pads"])
+        supplies = {}
+        for supply, (pin, volts) in SUPPLIES.items():
+            power_mw = io_mw if supply == "IOVDD" else total_mw - io_mw
+            supplies[supply] = {"pg_pin": pin, "volts": volts, "power_mw": power_mw, "current_ma": power_mw / volts}
+        figures[run]["breakdown"] = {
+            "tool": {group.lower(): values for group, values in columns.items()},
+            "corrected": corrected,
+            "leakage_mw": corrected["total"]["leakage"],
+            "pad_mw": {"total": columns["Pad"]["total"], "iovdd": io_mw, "vdd": columns["Pad"]["total"] - io_mw},
+            "supplies": supplies,
+            "pads": details[run]["pads"],
+            "io_pads": details[run]["io_pads"],
+        }
+        figures[run]["sdc"] = os.path.relpath(SHIFT_SDC if run == "shift" else SDC, REPOSITORY)
+        figures[run]["scope"] = scope_of(run)
+        if run == "shift":
+            figures[run]["chain_delays"] = shift_delays
+            figures[run]["whole_run_passed"] = None
         report.append(f"{run:<10}{f'{first}-{last}':>22}{total_mw:>10.3f}{cells:>10.3f}{macro_mw:>11.3f}"
                       f"{groups['Pad']:>9.3f}{groups['Total']:>12.3f}{groups['Macro']:>13.3f}{counted:>12.3f}"
                       f"{annotated_pct:>10.1f}%{len(enabled):>7}{len(bist_enabled):>9}{len(failures):>12}")
@@ -856,7 +1024,22 @@ def main():
                 row += f"{count:>12}{energy:>8}"
             report.append(row)
 
-    macro_tables(list(RUNS))
+    macro_tables(list(RUNS) + ["shift"])
+
+    # groups and supplies, the macros corrected
+    report.append("")
+    report.append("Breakdown in mW, macros and total corrected, and supply currents in mA at "
+                  + " and ".join(f"{volts:g} V ({name})" for name, (_, volts) in SUPPLIES.items()))
+    report.append(f"{'run':<10}{'clock':>9}{'seq':>9}{'comb':>9}{'macro':>9}{'pad':>9}{'leakage':>9}{'total':>9}"
+                  f"{'pad io':>9}{'VDD mA':>9}{'IOVDD mA':>10}")
+    for run in windows:
+        breakdown = figures[run]["breakdown"]
+        corrected = breakdown["corrected"]
+        report.append(f"{run:<10}" + "".join(f"{corrected[group]['total']:>9.3f}" for group in
+                                              ("clock", "sequential", "combinational", "macro", "pad"))
+                      + f"{breakdown['leakage_mw']:>9.3f}{corrected['total']['total']:>9.3f}"
+                      f"{breakdown['pad_mw']['iovdd']:>9.3f}{breakdown['supplies']['VDD']['current_ma']:>9.3f}"
+                      f"{breakdown['supplies']['IOVDD']['current_ma']:>10.3f}")
     macro_tables(list(PHASES))
 
     # march phases against full load
@@ -913,6 +1096,9 @@ def main():
     report.append(f"{CHECK} info: BIST {highest} macros {peak['macro_mw']:.3f} mW, mean over the march "
                   f"{bist['macro_mw']:.3f} mW, against full-load macros {full['macro_mw']:.3f} mW (the power tool "
                   f"alone over the march: {bist['tool_macro_mw']:.3f} against {full['tool_macro_mw']:.3f} mW)")
+    shift = figures["shift"]
+    report.append(f"{CHECK} info: scan shift at 20 MHz {shift['total_mw']:.3f} mW = "
+                  f"{100.0 * shift['total_mw'] / full['total_mw']:.1f}% of full load, no budget")
     report.append("")
     report.append("problems:" if problems else "problems: none")
     report.extend("  " + problem for problem in problems)
@@ -920,7 +1106,12 @@ def main():
         handle.write("\n".join(report) + "\n")
     with open(os.path.join(work, "figures.json"), "w") as handle:
         json.dump({"netlist_md5": netlist_digest, "commit": commit, "windows": windows, "runs": figures,
-                   "bist_enable_ns": bist_spans, "times_s": times}, handle, indent=1)
+                   "bist_enable_ns": bist_spans, "times_s": times, "netlist": os.path.abspath(arguments.netlist),
+                   "def": os.path.abspath(arguments.layout), "def_md5": layout_digest, "spef": spef,
+                   "corner": CORNER, "supplies": {name: volts for name, (_, volts) in SUPPLIES.items()},
+                   "wrapper_md5": wrapper_digest, "phases": PHASES, "started": started_text,
+                   "check_files_modified": modified, "elapsed_s": time.time() - started},
+                  handle, indent=1)
     print("\n".join(report))
     seconds = time.time() - started
     if problems or not all(ok for ok, _ in verdicts):

@@ -29,6 +29,23 @@ puts "POWER ANNOTATION BEGIN"
 report_activity_annotation
 puts "POWER ANNOTATION END"
 
+# PADS BY SUPPLY
+# The pads draw from both supplies. For the I/O share the check runs a second
+# session with a pad Liberty that keeps only the groups of iovdd and stops here.
+set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
+proc report_pads {pads} {
+  puts "POWER PADS BEGIN"
+  foreach pad $pads {
+    puts "[get_full_name $pad] [get_property $pad ref_name]"
+  }
+  report_power -digits 6 -instances $pads
+  puts "POWER PADS END"
+}
+if {[info exists ::env(POWER_PADS_ONLY)]} {
+  report_pads $pads
+  exit
+}
+
 # POWER
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 puts "POWER GROUPS BEGIN"
@@ -55,3 +72,6 @@ puts "POWER GROUPS STOPPED END"
 puts "POWER MACROS STOPPED BEGIN"
 report_power -digits 6 -instances $macros
 puts "POWER MACROS STOPPED END"
+
+# PADS
+report_pads $pads

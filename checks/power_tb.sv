@@ -224,3 +224,113 @@ module macro_clock_edges (
   end
 
 endmodule
+
+// Scan shift bench for power: the tester's 20 MHz shift with every chain fed a pseudo-random stream.
+module power_shift_tb;
+
+  localparam realtime HALF_PERIOD = 25.0;   // 20 MHz on clk and sample_clk alike
+  localparam int      HISTORY = 16384;      // cycles kept of each stream
+  localparam int      MATCH = 64;           // bits that fix a chain's delay
+
+  logic       clk;
+  logic [3:0] scan_in;
+  wire  [3:0] scan_out;
+  wire        spi_miso;
+  wire        irq;
+  wire        tdo;
+  wire  [4:0] trx_agc;
+
+  bowsprit dut (
+    .clk(clk),
+    .sample_clk(clk),
+    .rst_n(1'b1),
+    .test_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .spi_sck(1'b0),
+    .spi_cs_n(1'b1),
+    .spi_mosi(1'b0),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .tck(1'b0),
+    .tms(1'b1),
+    .tdi(1'b0),
+    .tdo(tdo),
+    .trst_n(1'b0),
+    .trx_i(4'd0),
+    .trx_q(4'd0),
+    .trx_agc(trx_agc)
+  );
+
+  // WINDOW
+  real window_from_ns;
+  real stop_ns;
+
+  initial begin
+    window_from_ns = -1.0;
+    stop_ns = 0.0;
+    void'($value$plusargs("window_from_ns=%f", window_from_ns));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
+    clk = 1'b0;
+    scan_in = 4'b0000;
+  end
+
+  always #(HALF_PERIOD) clk = ~clk;
+
+  // PATTERN SOURCES
+  logic [15:0] lfsr [4] = '{16'hACE1, 16'h1D2B, 16'h6F35, 16'hB4C7};
+  logic [3:0]  sent [HISTORY];
+  logic [3:0]  received [HISTORY];
+  int          cycle = 0;
+  int          delay [4] = '{0, 0, 0, 0};
+  int          mismatches [4] = '{0, 0, 0, 0};
+  int          unknown [4] = '{0, 0, 0, 0};
+  int          checked = 0;
+  bit          delays_found = 0;
+
+  // SHIFT AND COMPARE
+  // The next bit is applied and scan_out read at the falling edge, as the scan check
+  // does. At the window's start each chain's delay is found from the last MATCH bits,
+  // and in the window every scan_out bit must repeat scan_in after that delay.
+  always @(negedge clk) begin
+    received[cycle % HISTORY] = scan_out;
+    for (int chain = 0; chain < 4; chain++) begin
+      scan_in[chain] = lfsr[chain][0];
+      lfsr[chain] = {1'b0, lfsr[chain][15:1]} ^ (lfsr[chain][0] ? 16'hB400 : 16'h0000);
+    end
+    sent[cycle % HISTORY] = scan_in;
+    if (window_from_ns >= 0.0 && $realtime >= window_from_ns) begin
+      if (!delays_found) begin
+        for (int chain = 0; chain < 4; chain++)
+          for (int lag = 1; lag < HISTORY - MATCH && lag < cycle - MATCH && delay[chain] == 0; lag++) begin
+            automatic bit same = 1;
+            for (int bit_index = 0; bit_index < MATCH; bit_index++)
+              if (received[(cycle - bit_index) % HISTORY][chain] !== sent[(cycle - bit_index - lag) % HISTORY][chain])
+                same = 0;
+            if (same)
+              delay[chain] = lag;
+          end
+        delays_found = 1;
+      end
+      for (int chain = 0; chain < 4; chain++)
+        if ($isunknown(scan_out[chain]))
+          unknown[chain]++;
+        else if (delay[chain] == 0 || scan_out[chain] !== sent[(cycle - delay[chain]) % HISTORY][chain])
+          mismatches[chain]++;
+      checked++;
+    end
+    cycle++;
+  end
+
+  initial begin
+    wait (stop_ns > 0.0);
+    #(stop_ns);
+    for (int chain = 0; chain < 4; chain++)
+      $display("POWER shift chain %0d delay %0d checked %0d mismatches %0d unknown %0d",
+               chain, delay[chain], checked, mismatches[chain], unknown[chain]);
+    $display("POWER stopped_ns %0.3f", $realtime);
+    $finish;
+  end
+
+endmodule
