@@ -116,6 +116,15 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# The power tool weighs each memory's enables as independent and finds a
+# seventh of the access power that the power check counts edge by edge. Each
+# instance gets the largest shortfall of its master at full load (power check
+# and sign-off on the layout of a0a7fd3), so that the drop is judged at no
+# less than the counted full-load power.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.857
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.377
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.326
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -183,8 +192,3 @@ reason = "TAP reset; the TAP stays in Test-Logic-Reset while tms is high at the 
 scheme = "static"
 from = ["test_mode"]
 reason = "held by the tester for a whole test; selects the reset bypass"
-
-# RENAMED REGISTERS
-[[retimed]]
-registers = ["u_core.u_correlator_array.acc_*", "u_core.u_correlator_array.shadow_*", "u_core.part0_din*"]
-reason = "the RTL reader names the bits of the correlators' unpacked accumulator and shadow arrays by their flat index, and the shadow chain's last word by the net it drives, while synthesis keeps the element index; the equivalence check of the netlist against the RTL (make equiv) proves them"
