@@ -469,8 +469,8 @@ module bowsprit_tb;
   logic [31:0] code_words [0:255];
   logic [31:0] list_hyp [0:1][0:7];
   logic [31:0] list_value [0:1][0:7];
-  logic [31:0] acc_address [0:1][0:255];
-  logic [31:0] acc_value [0:1][0:255];
+  logic [31:0] acc_address [0:1][0:1023];
+  logic [31:0] acc_value [0:1][0:1023];
   int          acc_count [0:1];
   logic [31:0] c1_expected [0:1];
   logic [31:0] track_words [0:8191];
@@ -525,8 +525,10 @@ module bowsprit_tb;
       acc_count[s] = count / 2;
       if (acc_count[s] != int'(config_words[32 + s]))
         fail($sformatf("acc file %0d has %0d pairs, the configuration %0d", s, acc_count[s], config_words[32 + s]));
-      if (acc_count[s] > 256)
-        acc_count[s] = 256;
+      if (acc_count[s] > 1024) begin
+        fail($sformatf("acc file %0d has %0d pairs, more than 1024", s, acc_count[s]));
+        acc_count[s] = 1024;
+      end
       for (int n = 0; n < acc_count[s]; n++) begin
         acc_address[s][n] = hex_words[2 * n];
         acc_value[s][n] = hex_words[2 * n + 1];
@@ -1529,7 +1531,7 @@ module bowsprit_tb;
   endtask
 
   task automatic run_spi();
-    logic [31:0] old_words [0:255];
+    logic [31:0] old_words [0:1023];
     logic [31:0] value;
     logic [31:0] status;
     int          reads;
