@@ -2,6 +2,7 @@ DESIGN_TOP = bowsprit
 BUILD      = build/flow
 SYNTH_DIR  = $(BUILD)/synth
 STAGE_DIR  = $(BUILD)/stages
+CHECKS     = build/checks
 PYTHON    ?= python3
 
 .DEFAULT_GOAL := all
@@ -324,7 +325,6 @@ unit-tests:
 # OWN CHECKS
 # Scan shift through every chain, a four-state reset run and the share of
 # gated flops; each -bad target passes only when its check fails.
-CHECKS = build/checks
 
 .PHONY: own-checks own-checks-bad check-scan check-xprop check-gating check-scan-bad check-xprop-bad check-gating-bad
 
