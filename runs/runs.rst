@@ -79,3 +79,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 0 (drc pass)
      - 1.38 (52.8%)
+   * - full-signoff-4 and release-1.0 (SIGNOFF PASS)
+     - d9fb00a
+     - GDS, sealed and filled
+     - +1.243
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0 (drc pass)
+     - 1.34 (52.1%)
