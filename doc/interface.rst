@@ -101,7 +101,8 @@ Ports
      - east
      - in
      - static
-     - scan test mode: resets from ``rst_n`` directly, clock gates under ``scan_en``
+     - scan test mode: resets from ``rst_n`` directly, clock gates under ``scan_en``,
+       every memory enable held low while ``scan_en`` is high (section Memory wrappers)
    * - ``scan_en``
      - east
      - in
@@ -497,8 +498,8 @@ Shift-IR and Shift-DR. Capture-IR loads ``0001``.
      - Data register
    * - ``IDCODE``
      - 0001 (after reset)
-     - 32 bits, 0x1B05A001: version 1, part 0xB05A, manufacturer field
-       0 (assigned by chip integration)
+     - 32 bits, 0x1B05A001: version 1 (bits 31 to 28), part 0xB05A, manufacturer
+       field 0 (assigned by chip integration)
    * - ``MBIST``
      - 1000
      - 13 bits, below
@@ -526,3 +527,56 @@ MBIST register, bit 0 nearest ``tdo``:
      - 
 
 A pass bit is valid once done reads 1. A start while running is ignored.
+
+The version field of the IDCODE comes from tie cells that a metal-only revision can
+reconnect (the specification, section DFT).
+
+Memory wrappers
+---------------
+
+Inside ``bowsprit_core`` each SRAM macro sits behind a wrapper: ``sram_256x32`` for
+``u_code``, ``sram_512x32`` for ``u_part0`` and ``u_part1``, and ``sram_512x64`` for
+``u_snap0`` to ``u_snap3`` and ``u_acc0`` to ``u_acc3``. The three have one port list.
+The address has ``A`` bits (8 for ``sram_256x32``, 9 for the others) and the data ``W``
+bits (32, or 64 for ``sram_512x64``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Macro pin
+     - Description
+   * - ``clk``
+     - in
+     - ``A_CLK``, ``A_BIST_CLK``
+     - clock of both macro ports and of the output register
+   * - ``shift_hold``
+     - in
+     - 
+     - ``test_mode & scan_en``, made in ``bowsprit_core``. While it is high, the six
+       enables below are held low at the macro.
+   * - ``men``, ``wen``, ``ren``
+     - in
+     - ``A_MEN``, ``A_WEN``, ``A_REN``
+     - functional memory, write and read enables, each ANDed with ``~shift_hold``
+   * - ``addr[A-1:0]``, ``din[W-1:0]``
+     - in
+     - ``A_ADDR``, ``A_DIN``
+     - functional address and write data
+   * - ``dout[W-1:0]``
+     - out
+     - ``A_DOUT``
+     - read data, registered on ``clk``, two cycles after the request
+   * - ``bist_en``
+     - in
+     - ``A_BIST_EN``
+     - selects the BIST port, not held by ``shift_hold``
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - BIST memory, write and read enables, each ANDed with ``~shift_hold``
+   * - ``bist_addr[A-1:0]``, ``bist_din[W-1:0]``
+     - in
+     - ``A_BIST_ADDR``, ``A_BIST_DIN``
+     - BIST address and write data

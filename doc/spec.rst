@@ -50,7 +50,8 @@ synchronous pair. There are no generated clocks. Rate changes use clock enables.
 * shift: ``test_mode`` and ``scan_en`` are high. Every ``reset_sync`` passes ``rst_n``
   straight through and every ``clock_gate`` is open. The bypass is a kit mux cell
   (``sg13g2_mux2_1``), so that synthesis cannot merge ``rst_n`` into the released
-  reset of the functional path.
+  reset of the functional path. Every memory wrapper holds its macro's enables inactive
+  (section DFT).
 
 In a capture cycle the tester may pulse ``clk`` and ``sample_clk`` together. The paths
 between them, the ``sample_fifo`` storage into the ``clk`` domain among them, are timed
@@ -125,8 +126,10 @@ memories).
 SRAMs, clock gates and synchronizers are used only through the wrappers ``sram_*``,
 ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each SRAM wrapper ties ``A_DLY`` high
 and registers ``A_DOUT`` in a flop at the macro's pin edge, so a read returns its data
-two cycles after the request. ``NUM_PHASES`` (``N`` below) is a parameter of
-``bowsprit_core`` and is one of 24, 26, 29 and 32.
+two cycles after the request. Each SRAM wrapper also ANDs the memory, write and read
+enables of both macro ports with the inverse of its input ``shift_hold``, so that the
+macro stays idle while the scan chains shift (section DFT). ``NUM_PHASES`` (``N``
+below) is a parameter of ``bowsprit_core`` and is one of 24, 26, 29 and 32.
 
 Number formats
 --------------
@@ -549,7 +552,9 @@ The BIST preempts the functional users: the search is aborted (``SEARCH_ABORTED`
 every channel stops and is marked out of lock (``CH_LOST_LOCK`` for each channel that
 was in lock), the SPI memory windows answer busy and a
 start or seed is refused. ``A_MEN`` and ``A_BIST_MEN`` are low for one cycle on each
-side of every ``A_BIST_EN`` change that the engine makes. An ``rst_n`` during a march
+side of every ``A_BIST_EN`` change that the engine makes. The scan-shift hold of the
+wrappers (section DFT) acts only while ``test_mode`` and ``scan_en`` are both high and
+leaves the march and these guard cycles as they are. An ``rst_n`` during a march
 clears ``A_BIST_EN`` at once, without the guard cycles, and the march's memories are
 lost as at its normal end. At the end ``STATUS.MEM_LOST`` and the interrupt
 ``BIST_DONE`` tell the host that every memory has lost its content.
@@ -559,16 +564,43 @@ DFT
 
 Full scan in four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, inserted after
 synthesis, with a lockup latch where a chain passes between ``clk`` and ``sample_clk``.
-The TAP is left off the chains and is tested through its own port. No chain ends on the
-first stage of a synchronizer. The RTL carries the scan ports, with ``scan_out`` tied
-low until stitching.
+The TAP is left off the chains and is tested through its own port, and the spare cells
+(section Floorplan) are on no chain. No chain ends on the first stage of a synchronizer.
+The RTL carries the scan ports, with ``scan_out`` tied low until stitching.
 
 With ``test_mode`` high, ``rst_n`` reaches the clear of every flop through the bypass of
-its ``reset_sync``. Patterns change ``rst_n`` only while ``clk`` and ``sample_clk`` are
-stopped, or between 5 ns and 10 ns after their rising edge at the pads. ``make
+its ``reset_sync``. Patterns must change ``rst_n`` only while ``clk`` and ``sample_clk``
+are stopped, or between 5 ns and 10 ns after their rising edge at the pads. ``make
 shift-reset`` times that window for recovery and removal at every clear on the routed
 layout. A change on the edge itself fails removal at the synchronizers' first flops (by
 1.8 ns at the slow corner on the layout of ``a0a7fd3``).
+
+While ``test_mode`` and ``scan_en`` are both high (scan shift), every SRAM macro has its
+functional enables (``A_MEN``, ``A_WEN``, ``A_REN``) and its BIST enables
+(``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``) held inactive by its wrapper.
+``bowsprit_core`` makes ``shift_hold = test_mode & scan_en`` once and feeds it to every
+SRAM wrapper, which ANDs each of the six enables with its inverse. In capture
+(``scan_en`` low), in func and in bist ``shift_hold`` is low and the enables pass
+unchanged.
+
+Without the hold the macros' enables follow the scan flops while the chains shift. On
+the layout of ``d9fb00a`` (release 1.0, which has no hold) the power check found scan
+shift at 20 MHz drawing 50.79 mW, 102.2% of full load, with 9.87 mW of it in the
+memories against 5.65 mW at full load (the power document, section Workloads).
+
+Bits 31 to 28 of the IDCODE are its version field, 1 in this release, so the IDCODE
+stays 0x1B05A001 (the interface specification, section JTAG). The field comes from tie
+cells in ``idcode_version``. Each bit has one ``sg13g2_tiehi`` and one ``sg13g2_tielo``
+placed side by side. The bit's net is wired to one of them, and the output of the other
+is left open. Synthesis and layout keep these cells and their nets.
+
+A metal-only revision can set any version value by moving the connection of each
+changed bit from one tie cell to the other in the metal and via layers alone. The base
+layers (active, poly, implants and contacts) stay as they are. In this layout the
+reconnection is made on Metal1 and Metal2 with Via1. Such a revision therefore costs the
+masks of those layers, 3 masks, against a full mask set for a change in the base layers.
+A revision that also mends other logic with the spare cells (section Floorplan) may need
+more metal and via layers.
 
 Size
 ----
@@ -676,6 +708,13 @@ growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signof
 * ``u_code`` stands in the south-west interior next to the correlator array. The two
   ``u_part`` macros sit at the centre, pins toward a 100 um channel shared by the
   array's shadow chain and the FFT input.
+* Spare cells for metal-only revisions stand in TBD-1.1 groups, spread on a regular
+  pattern over the standard-cell area with a pitch of TBD-1.1 um along the rows and
+  TBD-1.1 um across them, so that every point of the core's rows lies within about
+  200 um of a group. A group holds an inverter, a buffer, a 2-input NAND, a 2-input
+  NOR, an AND-OR-invert, an OR-AND-invert, a 2:1 mux and a non-scan flip-flop with
+  reset. Their inputs are tied, their outputs are left open and their instance names
+  contain ``spare``.
 * Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid has a core ring
   on TopMetal1 and TopMetal2 fed from the supply pads, Metal1 rails, TopMetal1 straps
   every 25.2 um and TopMetal2 straps every 50.4 um. The macros' supply bars are Metal4
