@@ -39,9 +39,9 @@ corners at which timing was signed off. The slow corner is at 125 C and the fast
      - 3.0, 3.3, 3.6 V
 
 The pad positions are in the Pinout document, which is generated from the final layout.
-We found no order for powering the two supplies in the kit's I/O documents, and we have
-not analysed the pads with one supply missing. The board therefore holds ``rst_n`` and
-``trst_n`` low until both supplies are up.
+No order for powering the two supplies was found in the kit's I/O documents, and the
+pads with one supply missing have not been analysed. The board therefore holds
+``rst_n`` and ``trst_n`` low until both supplies are up.
 
 At full load the chip draws 49.71 mW at the typical corner (estimate, power check on the
 final netlist), 41.0 mA from VDD and 0.15 mA from IOVDD. A scan shift at 20 MHz draws
@@ -268,8 +268,8 @@ The 10 pF load lies above the output pads' Liberty limit of maximum capacitance
 edges of 3.5 to 3.8 ns at the slow corner lie above the library's default transition
 limit of 1.2 ns. It lies inside the pads' delay tables, which run to 15 pF, so the
 delays are characterized. Sign-off exempts the pads' outside pins from the capacitance
-limit for that reason, and the constraints allow 4.0 ns edges. We have not analysed
-what the kit's limit protects.
+limit for that reason, and the constraints allow 4.0 ns edges. What the kit's limit
+protects has not been analysed.
 
 JTAG
 ----
@@ -353,16 +353,16 @@ The lockup latch (``scan_lockup_0``) stands where chain 0 passes from ``sample_c
 No test patterns have been generated yet. The chains were checked only by the shift
 simulation.
 
-``test_mode`` is held high for a whole test. It passes ``rst_n`` straight through every
-``reset_sync`` and puts the clock gates under ``scan_en``. ``scan_en`` high shifts.
-Timing takes both as constants in each mode, so we change ``scan_en`` only while the
-clocks are at rest. In shift the tester drives ``clk`` and ``sample_clk`` with one
-20 MHz waveform, timed with 1.5 ns of uncertainty. ``scan_in`` is valid within 10 ns of
-the rising edge of ``clk`` at the pins, and ``scan_out`` is valid at least 10 ns before
-the next rising edge. We keep ``trst_n`` low and ``tck`` still during scan tests, so that
-the TAP rests in a known state.
+The tester holds ``test_mode`` high for a whole test. ``test_mode`` passes ``rst_n``
+straight through every ``reset_sync`` and puts the clock gates under ``scan_en``.
+``scan_en`` high shifts. Timing takes both as constants in each mode, so patterns must
+change ``scan_en`` only while the clocks are at rest. In shift the tester drives ``clk``
+and ``sample_clk`` with one 20 MHz waveform, timed with 1.5 ns of uncertainty. ``scan_in``
+must be valid within 10 ns of the rising edge of ``clk`` at the pins, and ``scan_out``
+is valid at least 10 ns before the next rising edge. The tester holds ``trst_n`` low and
+``tck`` still during scan tests, so that the TAP rests in a known state.
 
-Patterns follow two rules of the specification (section DFT, and section Clocks and
+Patterns must follow two rules of the specification (section DFT, and section Clocks and
 modes):
 
 * A capture cycle may pulse ``clk`` and ``sample_clk`` together. The routed capture
@@ -371,10 +371,10 @@ modes):
   +2.712 ns setup and +0.288 ns hold at the slow corner, and +6.229 ns setup and
   +0.086 ns hold at the fast one. Between the two clocks the least hold slack is
   +0.422 ns (``sample_clk`` to ``clk``, fast corner).
-* ``rst_n`` changes only while ``clk`` and ``sample_clk`` are stopped, or 5 ns to 10 ns
-  after their rising edge at the pads. In test mode it reaches every clear through the
-  reset bypass. ``make shift-reset`` times that window as a tester input at all 10,839
-  clears. Recovery passes with +35.760 ns (slow) and +37.464 ns (fast), and removal
+* ``rst_n`` must change only while ``clk`` and ``sample_clk`` are stopped, or 5 ns to
+  10 ns after their rising edge at the pads. In test mode it reaches every clear through
+  the reset bypass. ``make shift-reset`` times that window as a tester input at all
+  10,839 clears. Recovery passes with +35.760 ns (slow) and +37.464 ns (fast), and removal
   with +3.718 ns (slow) and +4.383 ns (fast). A change on the clock edge itself fails
   removal at the synchronizers' first flops.
 
@@ -427,4 +427,4 @@ points remain for integration and test:
 * The order of the two supplies at power-up, the pads with one supply missing and the
   IOVDD rail have not been analysed.
 * The output pads drive 10 pF, above their Liberty capacitance limit and inside their
-  delay tables. We have not analysed what the kit's limit protects.
+  delay tables. What the kit's limit protects has not been analysed.

@@ -1,7 +1,7 @@
 First synthesis and the phase count
 ===================================
 
-We synthesized the whole chip at the slow corner (1.08 V, 125 C, 8.695 ns) at each of
+The whole chip was synthesized at the slow corner (1.08 V, 125 C, 8.695 ns) at each of
 the four accepted phase counts, from the RTL of commit ``88448f3``, with the project's
 synthesis settings (registers kept, clock gating on the kit's scan clock gate, three
 threads). ``make synth`` writes the unit table into ``build/flow/synth/units.rpt``.

@@ -1,7 +1,7 @@
 Second full sign-off, frozen RTL
 ================================
 
-We ran the whole sign-off (``signoff run signoff/bowsprit.toml -j 8 --record``) on the
+The whole sign-off (``signoff run signoff/bowsprit.toml -j 8 --record``) was run on the
 routed, sealed and filled layout of the frozen RTL, built by ``make gds`` from commit
 ``76acbc8`` with the testbench of ``61c1e52``. Every input that the report lists equals
 the committed file. The run started at 10:04 and ended after 99 minutes. It is the first
@@ -97,7 +97,7 @@ arrays ``acc_i``, ``acc_q``, ``shadow_i`` and ``shadow_q`` by their flat index
 (``part0_din``), while synthesis keeps the element index (``acc_i[0][10]``). Every
 difference that the check found comes through those registers: the partial memories'
 data inputs and the 318 undecided registers downstream of the partials. The equivalence
-check of the placed netlist against the RTL (``make equiv``) proves them. We list them
+check of the placed netlist against the RTL (``make equiv``) proves them. They are listed
 under ``[[retimed]]`` in the sign-off configuration, so that what they feed rests on the
 check's random runs. The third full run judged that (``runs/full-signoff-3.rst``).
 

@@ -1,7 +1,7 @@
 Third full sign-off, five-phase BIST
 ====================================
 
-We ran the whole sign-off (``signoff run signoff/bowsprit.toml -j 8 --record``) on the
+The whole sign-off (``signoff run signoff/bowsprit.toml -j 8 --record``) was run on the
 routed, sealed and filled layout built by ``make gds`` from commit ``a0a7fd3``. It
 started at 12:35 and ended after 98 minutes.
 

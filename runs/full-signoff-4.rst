@@ -1,7 +1,7 @@
 Fourth full sign-off, closure on the frozen design
 ==================================================
 
-We ran ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit ``d9fb00a``
+``make signoff SIGNOFF_RECORD=--record`` was run on a clean checkout of commit ``d9fb00a``
 with an empty ``build/``. It rebuilt the layout from synthesis to the sealed and filled
 GDS, ran the whole sign-off (``signoff run signoff/bowsprit.toml -j 8 --out
 build/signoff/full --record``) and then the project's own checks on the final netlist.
@@ -154,8 +154,9 @@ Mutant survivors
 Mutant 99 (``rtl/code_store.sv`` line 237, the write enable of bit 41 of the replica
 ring's pair stuck at 1) now fails the short run: with it on, nine window words of the
 second search read wrong (``search 2: accumulation 290 reads 00100024, expected
-00110025``). Seven survivors remain. We traced each through the RTL and the bench, without a formal
-proof, and found no run that the specification allows in which it changes an output:
+00110025``). Seven survivors remain. Each was traced through the RTL and the bench,
+without a formal proof. The trace found no run that the specification allows in which it
+changes an output:
 
 .. list-table::
    :header-rows: 1

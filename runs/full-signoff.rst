@@ -1,7 +1,7 @@
 First full sign-off
 ===================
 
-We ran the whole sign-off (``signoff run signoff/bowsprit.toml -j 8``) on the routed,
+The whole sign-off (``signoff run signoff/bowsprit.toml -j 8``) was run on the routed,
 sealed and filled layout of commit ``25b46e3`` (``NUM_PHASES = 24``), from a clean
 checkout of that commit. It started at 07:32 and was stopped after about 100 minutes
 with the gate-level checks still running. The checks below had reported by then.
@@ -85,16 +85,16 @@ The SDC wrote the transceiver, JTAG and scan port delays against the mean clock 
 at the registers, while the locked port limits count from the clock at its pad. After the
 tree this added the insertion (1.35 to 1.55 ns) to each budget. Commit ``379ceb7`` writes
 the delays against the clock alone. The ``tdo`` pad's own pin and the assumed 10 pF board
-load went past its delay tables; the requirements give no ``tdo`` load, and we now take
-5 pF for the JTAG header trace. The timing checks on the layout rebuilt from ``379ceb7``
-pass: sdc, electrical, slack, clocks, constrained and exceptions.
+load went past its delay tables. The requirements give no ``tdo`` load, and timing now
+takes 5 pF for the JTAG header trace. The timing checks on the layout rebuilt from
+``379ceb7`` pass: sdc, electrical, slack, clocks, constrained and exceptions.
 
 The reset crossing check takes about 7,250 flops (``u_core.fe_enable``, the channels'
 ``code_addr`` and others) as first stages of a synchronizer that the raw ``rst_n``
-reaches, and fails them because each feeds more than one flop. We first read it as the
-``reset_sync`` bypass left open by a free ``test_mode``, but holding ``test_mode`` and
-``scan_en`` at 0 in func, tried on the layout of ``379ceb7``, gave the same failure, so
-that change was not kept. The cause is not yet found; the bist failures of the first run
+reaches, and fails them because each feeds more than one flop. The failure was first
+read as the ``reset_sync`` bypass left open by a free ``test_mode``, but holding
+``test_mode`` and ``scan_en`` at 0 in func, tried on the layout of ``379ceb7``, gave the
+same failure, so that change was not kept. The cause is not yet found; the bist failures of the first run
 were on the macros' BIST select registers, which the case analysis on ``A_BIST_EN`` cut
 off, and that case analysis is gone since ``379ceb7``.
 

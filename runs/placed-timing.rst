@@ -1,8 +1,8 @@
 Placed timing in every mode
 ===========================
 
-We timed the detailed-placement database of commit ``dca7d99`` (``NUM_PHASES = 24``,
-scan flops swapped and stitched, clock gates in place) at the slow corner with
+The detailed-placement database of commit ``dca7d99`` (``NUM_PHASES = 24``, scan flops
+swapped and stitched, clock gates in place) was timed at the slow corner with
 placement parasitics, ideal clocks, 5% derates early and late on cells and nets and
 the locked uncertainties, one session a mode (``make timing``).
 

@@ -34,11 +34,14 @@ packed arrays and the counted memory power had moved (cell area, power and setup
 slack against the third run's record). That is why the record was committed before
 this release run.
 
-The tag ``v1.0`` stands on the commit that adds this record, the README and the
-documents' figures. Between ``9983128`` and ``v1.0`` no file changes that the build,
-sign-off or the own checks read (``git diff --stat 9983128 v1.0`` lists
-the Makefile, whose one change only sets ``CHECKS`` earlier, and files in ``doc/``,
-``runs/`` and the README).
+Release 1.0 is named by two commits, as the repository keeps no tags. Its layout and
+design are those of ``d9fb00a``. Its documents are those of ``afe24cf``, the commit that
+adds this record, the record of the fourth full run and the README's figures. The power
+document and the integration notes with the release build's figures were committed just
+before it (``97046ab``, ``45db427``). Between ``9983128`` and ``afe24cf`` no file
+changes that the build, sign-off or the own checks read
+(``git diff --stat 9983128 afe24cf`` lists the Makefile, whose one change only sets
+``CHECKS`` earlier, and files in ``doc/``, ``runs/`` and the README).
 
 The project's own checks
 ------------------------
