@@ -160,9 +160,13 @@ def main():
     enabled_edges = sum(runs["shift"]["enabled_edges"].values())
     lines += paragraph(
         f"In the shift window every chain repeated its stream after {delays[0]:,} to {delays[-1]:,} cycles. "
-        "Nothing holds the memories' enables low in test mode, so while shifting they follow the scan flops' "
-        f"contents and the memories are accessed at random on both ports: {enabled_edges:,} of {all_edges:,} memory clock edges found their port enabled, and "
-        f"the memories drew {number(runs['shift']['macro_mw'])} mW.")
+        + (f"The memory wrappers hold every enable low while ``test_mode`` and ``scan_en`` are both high, and "
+           f"{enabled_edges:,} of {all_edges:,} memory clock edges found their port enabled. "
+           if enabled_edges == 0 else
+           f"While shifting, the memories' enables follow the scan flops' contents and the memories are "
+           f"accessed at random on both ports: {enabled_edges:,} of {all_edges:,} memory clock edges found "
+           "their port enabled. ")
+        + f"The memories drew {number(runs['shift']['macro_mw'])} mW.")
 
     # TOOL AND CORRECTED
     lines += ["Memory accesses", "---------------", ""]

@@ -10,7 +10,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import BUFFER, INVERTER, CheckError, Netlist, copy_without_empty_cells, fail, kit_cells  # noqa: E402
-from cell_models import write_models  # noqa: E402
+from cell_models import macro_stub, port_list, write_models  # noqa: E402
 
 CHECK = "scan_shift"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -19,6 +19,9 @@ MARGIN = 200
 SCAN_EXCLUDE = "u_core.u_jtag_tap*"
 SYNC_FIRST_STAGE = "*.stage1*"
 SCAN_ENABLE = "scan_en"
+MACROS = 11
+MACRO_ENABLES = ["A_MEN", "A_WEN", "A_REN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"]
+HOLD_LINE = re.compile(r"^scan-hold (.+?) edges (\d+)((?: A_\w+ \d+ \d+)+)$")
 
 
 # CHAIN TRACE
@@ -122,6 +125,64 @@ def read_flow_chains(path):
     return chains, lockups
 
 
+# MACRO MODELS
+def write_macro_models(path, cells, names):
+    """Stubs that drive 0 and count, at every rising edge of the bench's shift clock,
+    the edges at which each enable is not low, with the first such edge."""
+    with open(path, "w") as out:
+        for name in sorted(names):
+            cell = cells.get(name)
+            if cell is None:
+                raise CheckError(f"no Liberty cell for the macro {name}")
+            missing = [pin for pin in MACRO_ENABLES if pin not in cell.pins]
+            if missing:
+                raise CheckError(f"the macro {name} has no pin {missing[0]}")
+            ports, declarations = port_list(cell)
+            lines = declarations + macro_stub(cell)
+            lines += ["", "  // SHIFT HOLD COUNT", "  int edges = 0;"]
+            for pin in MACRO_ENABLES:
+                lines += [f"  int {pin}_high = 0;", f"  int {pin}_first = 0;"]
+            lines += ["  always @(posedge scan_shift_tb.clk) begin", "    edges++;"]
+            for pin in MACRO_ENABLES:
+                lines += [f"    if ({pin} !== 1'b0) begin",
+                          f"      {pin}_high++;",
+                          f"      if ({pin}_first == 0)",
+                          f"        {pin}_first = edges;",
+                          "    end"]
+            lines.append("  end")
+            counts = " ".join(f"{pin} %0d %0d" for pin in MACRO_ENABLES)
+            values = ", ".join(f"{pin}_high, {pin}_first" for pin in MACRO_ENABLES)
+            lines.append(f'  final $display("scan-hold %m edges %0d {counts}", edges, {values});')
+            out.write(f"module {name} ({', '.join(ports)});\n")
+            out.write("\n".join(lines) + "\nendmodule\n\n")
+
+
+def read_hold_counts(path):
+    """The macros' count lines of the run log, by instance name."""
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("scan-hold "):
+                continue
+            match = HOLD_LINE.match(line.rstrip("\n"))
+            if not match:
+                raise CheckError(f"{path}: cannot read line {line.strip()!r}")
+            scope, edges, fields = match.groups()
+            name = scope.replace("\\", "").replace(" ", "")
+            if not name.startswith("scan_shift_tb.dut."):
+                raise CheckError(f"{path}: count line outside the netlist: {scope}")
+            name = name[len("scan_shift_tb.dut."):]
+            values = fields.split()
+            pins = {values[index]: (int(values[index + 1]), int(values[index + 2]))
+                    for index in range(0, len(values), 3)}
+            if name in counts:
+                raise CheckError(f"{path}: two count lines for {name}")
+            if sorted(pins) != sorted(MACRO_ENABLES):
+                raise CheckError(f"{path}: count line for {name} names {sorted(pins)}")
+            counts[name] = (int(edges), pins)
+    return counts
+
+
 # SIMULATION
 def simulate(netlist_path, netlist, cells, work, cycles, threads):
     if shutil.which("verilator") is None:
@@ -142,20 +203,23 @@ def simulate(netlist_path, netlist, cells, work, cycles, threads):
     used = {instance.cell for instance in netlist.instances.values() if instance.pins}
     stubbed = {name for name in used if name.startswith("RM_IHPSG13")}
     generated = os.path.join(work, "cells.v")
-    write_models(generated, cells, used, hand_written, stubbed)
+    write_models(generated, cells, used, hand_written | stubbed, set())
+    macro_models = os.path.join(work, "macros.v")
+    write_macro_models(macro_models, cells, stubbed)
 
     build = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "scan_shift_tb", "-Mdir", build, "-o", "scan_shift_tb",
-               generated, *hand_files, copy, os.path.join(REPOSITORY, "checks", "scan_shift_tb.sv")]
+               generated, macro_models, *hand_files, copy, os.path.join(REPOSITORY, "checks", "scan_shift_tb.sv")]
     with open(os.path.join(work, "build.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             raise CheckError(f"simulator build failed, see {work}/build.log")
     trace = os.path.join(work, "shift_trace.txt")
     if os.path.exists(trace):
         os.remove(trace)
-    with open(os.path.join(work, "run.log"), "w") as log:
+    run_log = os.path.join(work, "run.log")
+    with open(run_log, "w") as log:
         result = subprocess.run([os.path.join(build, "scan_shift_tb"), f"+cycles={cycles}",
                                  "+verilator+rand+reset+2", "+verilator+seed+7"],
                                 cwd=work, stdout=log, stderr=subprocess.STDOUT, timeout=600)
@@ -171,7 +235,7 @@ def simulate(netlist_path, netlist, cells, work, cycles, threads):
                 outputs[chain].append(seen[CHAINS - 1 - chain])
     if len(inputs[0]) != cycles:
         raise CheckError(f"trace has {len(inputs[0])} cycles, {cycles} expected")
-    return inputs, outputs
+    return inputs, outputs, read_hold_counts(run_log)
 
 
 def shift_delays(driven, seen, window):
@@ -207,6 +271,16 @@ def main():
         problems = []
         if netlist.unknown_cells - {"bondpad_70x70"}:
             problems.append(f"cells without Liberty: {sorted(netlist.unknown_cells)}")
+
+        # the macros and their enables
+        macros = sorted(instance.name for instance in netlist.instances.values()
+                        if instance.cell.startswith("RM_IHPSG13"))
+        if len(macros) != MACROS:
+            problems.append(f"{len(macros)} SRAM macros in the netlist, {MACROS} expected")
+        for name in macros:
+            for pin in MACRO_ENABLES:
+                if netlist.pin_net(netlist.instances[name], pin) is None:
+                    problems.append(f"{name}/{pin} is not connected")
 
         # trace every chain from its scan_in pad
         traced = {}
@@ -298,7 +372,7 @@ def main():
                 expected[chain] = (len(flow_chains.get(chain, [])), False)
         cycles = max(length for length, _ in expected.values()) + MARGIN
         simulated_at = time.time()
-        inputs, outputs = simulate(arguments.netlist, netlist, cells, work, cycles, arguments.threads)
+        inputs, outputs, hold_counts = simulate(arguments.netlist, netlist, cells, work, cycles, arguments.threads)
         simulated = time.time() - simulated_at
         results = {}
         for chain in range(CHAINS):
@@ -311,6 +385,31 @@ def main():
                     problems.append(f"chain {chain}: scan_out repeats scan_in after {seen} cycles, {length} expected")
                 else:
                     problems.append(f"chain {chain}: scan_out never repeats scan_in, {length} cycles expected")
+
+        # macro enables at every rising shift edge, unknown counted as high
+        hold_rows = []
+        hold_edges = 0
+        hold_enabled = 0
+        first_enabled = None
+        for name in macros:
+            if name not in hold_counts:
+                problems.append(f"{name} has no scan-hold count line")
+                continue
+            edges, pins = hold_counts[name]
+            if edges != cycles:
+                problems.append(f"{name} counted {edges} shift edges, {cycles} expected")
+            hold_edges += edges * len(MACRO_ENABLES)
+            hold_enabled += sum(high for high, _ in pins.values())
+            firsts = [(first, pin) for pin, (high, first) in pins.items() if high]
+            if firsts and (first_enabled is None or min(firsts)[0] < first_enabled[0]):
+                first_enabled = (min(firsts)[0], f"{name}/{min(firsts)[1]}")
+            hold_rows.append((name, edges, pins, min(firsts)[0] if firsts else None))
+        for name in sorted(set(hold_counts) - set(macros)):
+            problems.append(f"count line for {name}, which is no macro of the netlist")
+        enabled_macros = sum(1 for row in hold_rows if row[3] is not None)
+        if hold_enabled:
+            problems.append(f"macro enables high in shift: {hold_enabled} of {hold_edges} macro-port edges "
+                            f"on {enabled_macros} macros, first {first_enabled[1]} at shift edge {first_enabled[0]}")
 
     except CheckError as error:
         fail(CHECK, str(error))
@@ -333,13 +432,20 @@ def main():
     report.append(f"scan flops on no chain: {len(left_off)}")
     report.append(f"simulated {cycles} shift cycles at 20 MHz in {simulated:.1f} s")
     report.append("")
+    report.append(f"scan-hold: {hold_enabled} enabled macro-port edges of {hold_edges} in shift")
+    report.append(f"{'macro':<26}{'edges':>7}" + "".join(f"{pin:>12}" for pin in MACRO_ENABLES) + "  first")
+    for name, edges, pins, first in hold_rows:
+        report.append(f"{name:<26}{edges:>7}" + "".join(f"{pins[pin][0]:>12}" for pin in MACRO_ENABLES)
+                      + f"  {first if first is not None else '-'}")
+    report.append("")
     report.append("problems:" if problems else "problems: none")
     report.extend("  " + problem for problem in problems)
     with open(os.path.join(work, "report.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
 
-    figure = f"{len(lengths)} chains, {'/'.join(str(length) for length in lengths)} flops, {time.time() - started:.0f} s"
+    figure = (f"{len(lengths)} chains, {'/'.join(str(length) for length in lengths)} flops, "
+              f"{hold_enabled} of {hold_edges} macro-port edges enabled, {time.time() - started:.0f} s")
     if problems:
         print(f"{CHECK} FAIL {figure}: {len(problems)} problems, see {work}/report.txt")
         sys.exit(1)

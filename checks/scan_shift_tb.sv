@@ -54,6 +54,8 @@ module scan_shift_tb;
     scan_in = 4'b0000;
   end
 
+  // The macro models of the check sample their enables at the rising edges
+  // of this clock by its path, scan_shift_tb.clk, so the name must stay.
   always #(HALF_PERIOD) clk = ~clk;
 
   // DRIVE AND RECORD
