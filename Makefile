@@ -96,8 +96,12 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage),$(word 2,$(subst _, ,$(stage))))))
 
 # CHECKS AND PICTURE
-check-floorplan: $(STAGE_DIR)/8_detail.odb
-	$(PYTHON) flow/check_floorplan.py $(STAGE_DIR)/8_detail.def
+# CI checks the placed layout of this checkout; make signoff the final one.
+FLOORPLAN_DEF ?= $(STAGE_DIR)/8_detail.def
+check-floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) flow/check_floorplan.py $(FLOORPLAN_DEF)
+
+$(STAGE_DIR)/8_detail.def: $(STAGE_DIR)/8_detail.odb
 
 # The checker must fail on the bad case kept under tests.
 check-floorplan-bad:
@@ -195,7 +199,7 @@ $(TIMING_DIR)/%.rpt: $(STAGE_DIR)/8_detail.odb constraints/%.sdc $(TIMING_INPUTS
 # mode, on the final database, by file and line. It stops where one covers a
 # path between two registers of one clock, and the bad case adds such a one.
 CENSUS_DIR       = $(BUILD)/census
-CENSUS_STAGE     = eco
+CENSUS_STAGE     = release_eco
 CENSUS_THREADS   = 2
 CENSUS_SDC_func  = constraints/func.sdc constraints/func_static.sdc
 CENSUS_SDC_bist  = constraints/bist.sdc
@@ -246,7 +250,7 @@ $(TIMING_DIR)/capture_%.rpt: $(STAGE_DIR)/9_cts.odb constraints/capture.sdc $(TI
 # extracted at each corner, the larger RC with the slow libraries and the
 # smaller with the fast ones. make signoff must have run on this layout
 # first. Each corner is a session of its own.
-CAPTURE_STAGE         = eco
+CAPTURE_STAGE         = release_eco
 CAPTURE_PARASITICS    = build/signoff/full/parasitics
 PARASITICS_slow       = $(CAPTURE_PARASITICS)/slow_1p08V_125C.spef
 PARASITICS_fast       = $(CAPTURE_PARASITICS)/fast_1p32V_m40C.spef
@@ -298,6 +302,8 @@ clean:
 
 -include flow/route.mk
 -include flow/views.mk
+-include flow/release.mk
+-include flow/spares.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off's function checks run from the sources
@@ -334,10 +340,13 @@ own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad
 # CI checks the stitched placement and the synthesized netlist; make signoff
 # gives the final netlist to all three.
 SCAN_NETLIST  ?= $(STAGE_DIR)/8_detail.v
+SCAN_CHAINS_LIST ?= $(STAGE_DIR)/scan_chains.txt
 CHECK_NETLIST ?= $(NETLIST)
 
-check-scan: $(STAGE_DIR)/8_detail.odb
-	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST)
+$(STAGE_DIR)/8_detail.v: $(STAGE_DIR)/8_detail.odb
+
+check-scan: $(SCAN_NETLIST)
+	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS_LIST)
 
 check-xprop: $(NETLIST)
 	$(PYTHON) checks/xprop.py $(CHECK_NETLIST)
@@ -349,6 +358,19 @@ check-scan-bad: $(STAGE_DIR)/8_detail.odb
 	@mkdir -p $(CHECKS)/bad
 	$(PYTHON) tests/checks/break_scan_link.py $(STAGE_DIR)/8_detail.v $(STAGE_DIR)/scan_chains.txt $(CHECKS)/bad/scan.v
 	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan.v --chains $(STAGE_DIR)/scan_chains.txt --work $(CHECKS)/scan_shift_bad
+
+# The release 1.0 netlist drives its macro enables from the shifting flops,
+# so the scan shift check must fail on it for that reason alone.
+RELEASE_1_0_NETLIST ?= build/release-1.0/build/flow/stages/final.v
+
+.PHONY: check-scan-hold-bad
+
+check-scan-hold-bad: $(RELEASE_1_0_NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	! $(PYTHON) checks/scan_shift.py $(RELEASE_1_0_NETLIST) --work $(CHECKS)/scan_hold_bad > $(CHECKS)/bad/scan_hold.log
+	grep "^scan-hold:\|^scan_shift FAIL" $(CHECKS)/bad/scan_hold.log
+	grep -q "macro enables high in shift" $(CHECKS)/bad/scan_hold.log
+	grep -q "^scan_shift FAIL .*: 1 problems" $(CHECKS)/bad/scan_hold.log
 
 check-xprop-bad: $(NETLIST)
 	@mkdir -p $(CHECKS)/bad

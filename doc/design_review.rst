@@ -219,3 +219,16 @@ Second review of the plan
        and the pad counted, as the integration notes derive.
      - Derived from sign-off's port timing and the kit's I/O Liberty; not simulated
        with delays.
+   * - DR-29
+     - In scan shift every memory's functional and BIST enables follow the shifting
+       flops, so the memories are accessed at random and the shift draws 102.2% of
+       full load (power check of release 1.0, 9.87 mW in the memories).
+     - minor
+     - The memory wrappers hold all six enables of each macro low while
+       ``test_mode`` and ``scan_en`` are both high (RTL change after freeze, with the
+       power report as its reason), made as a functional ECO on the release 1.0
+       layout (release 1.1).
+     - The scan shift check asserts at every shift edge that no macro enable is
+       high, and fails on the release 1.0 netlist (``make check-scan-hold-bad``);
+       the power check's shift bench and sign-off's equiv and rtl checks run on the
+       ECO netlist (release 1.1 record).

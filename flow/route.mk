@@ -90,11 +90,13 @@ endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_rule,$(stage))))
 
 # FINAL VIEWS
-# The DEF and netlist of the ECO round on the finished database.
-FINAL_STAGE ?= eco
+# The DEF and netlist of the last round: since release 1.1 the functional ECO
+# on the release 1.0 layout (flow/release.mk).
+FINAL_STAGE ?= release_eco
 $(STAGE_DIR)/final.def: $(STAGE_DIR)/$(FINAL_STAGE).odb
 	cp $(STAGE_DIR)/$(FINAL_STAGE).def $@
 	cp $(STAGE_DIR)/$(FINAL_STAGE).v $(STAGE_DIR)/final.v
+$(STAGE_DIR)/final.v: $(STAGE_DIR)/final.def
 
 # GDS
 STAMP_SETTINGS_13_gds = KIT_DIR GDS_LAYER_MAP CELL_GDS FILL_TILE TECH_LEF CELL_LEF PAD_LEF MACRO_LEF DESIGN_TOP
@@ -126,7 +128,7 @@ eco: $(STAGE_DIR)/eco.odb
 # CLOCK INSERTION
 # The sample clock's insertion from its pad, at the slow corner, on the
 # routed layout. The check must fail on a limit that no tree meets.
-INSERTION_STAGE ?= 12_finish
+INSERTION_STAGE ?= release_eco
 check-insertion: $(STAGE_DIR)/$(INSERTION_STAGE).odb
 	@INSERTION_STAGE=$(INSERTION_STAGE) INSERTION_LIMIT=$(SAMPLE_CLOCK_INSERTION_LIMIT) \
 	  $(PNR_RUN) -log $(BUILD)/insertion.log flow/check_insertion.tcl > /dev/null 2>&1 || \
@@ -155,7 +157,9 @@ signoff: $(STAGE_DIR)/final.gds
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion \
 	  census census-bad capture-routed shift-reset views views-readback pinout-bad views-readback-bad \
-	  check-power SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
+	  check-power check-scan-hold-bad spare-report spare-report-bad SCAN_NETLIST=$(STAGE_DIR)/final.v \
+	  SCAN_CHAINS_LIST=$(STAGE_DIR)/release_scan_chains.txt CHECK_NETLIST=$(STAGE_DIR)/final.v \
+	  FLOORPLAN_DEF=$(STAGE_DIR)/final.def RELEASE_1_0_NETLIST=$(BASE_STAGES)/final.v
 
 # POWER
 # Each workload's power on the final netlist with extracted parasitics, and

@@ -110,6 +110,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where chain 0 passes from sample_clk to clk"
 
+# RELEASE 1.1
+# The layout is a functional ECO on release 1.0's finished layout, rebuilt
+# from its own commit under build/release-1.0.
+[frozen]
+start = "build/release-1.0/build/flow/stages/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["hold20292", "hold20315", "u_core.u_jtag_tap._300_", "u_core.u_jtag_tap._301_", "u_core.u_jtag_tap._302_",
+          "u_core.u_jtag_tap._303_", "u_core.u_jtag_tap._304_", "spare_g*_flop"]
+reason = "the seven start cells are the old version-bit logic of IDCODE and its two hold buffers, which drive nothing after the patch and are swept; the spare flip-flops are new, with their clock pin tied low, and no clock reaches them"
+
 # POWER
 [power]
 workload = "test=workload"
