@@ -708,13 +708,16 @@ growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signof
 * ``u_code`` stands in the south-west interior next to the correlator array. The two
   ``u_part`` macros sit at the centre, pins toward a 100 um channel shared by the
   array's shadow chain and the FFT input.
-* Spare cells for metal-only revisions stand in TBD-1.1 groups, spread on a regular
-  pattern over the standard-cell area with a pitch of TBD-1.1 um along the rows and
-  TBD-1.1 um across them, so that every point of the core's rows lies within about
-  200 um of a group. A group holds an inverter, a buffer, a 2-input NAND, a 2-input
-  NOR, an AND-OR-invert, an OR-AND-invert, a 2:1 mux and a non-scan flip-flop with
-  reset. Their inputs are tied, their outputs are left open and their instance names
-  contain ``spare``.
+* Spare cells for metal-only revisions stand in 74 groups of 11 cells (814 in all),
+  set on a grid of 10 by 10 points over the rows, 229.8 um apart both ways. A grid
+  point that falls on a macro moves to the nearest row and is dropped within 180 um of
+  a group already placed. A group holds an inverter, a buffer, a 2-input NAND, a
+  2-input NOR, an AND-OR-invert, an OR-AND-invert, a 2:1 mux, a non-scan flip-flop with
+  reset and three tie-low cells that hold every input. Their outputs are left open and
+  their instance names contain ``spare``. Every point of the core's rows lies within
+  about 200 um of each kind. The flip-flop and the mux reach 222 um and 210 um in the
+  channel between the two ``u_part`` macros, which release 1.0's cells fill with no
+  free run wide enough for them.
 * Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid has a core ring
   on TopMetal1 and TopMetal2 fed from the supply pads, Metal1 rails, TopMetal1 straps
   every 25.2 um and TopMetal2 straps every 50.4 um. The macros' supply bars are Metal4
