@@ -668,9 +668,14 @@ synthesized area by 1.25, and rounds the side up to whole rows and site columns
 The RTL is frozen at commit ``abd0428``. The core and die below are derived from the
 netlist of that RTL and are fixed in the flow settings (``CORE_SIDE``), so that later
 netlists keep the floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test. One such change followed: ``47d7fe7`` gives the small macros
-a BIST phase of their own, because the power check found the first phase above full
-load. Its netlist (1.032 mm2 of standard cells) gives the same side.
+finding or a failing test. Three such changes followed. ``47d7fe7`` gives the small
+macros a BIST phase of their own, because the power check found the first phase above
+full load. Its netlist (1.032 mm2 of standard cells) gives the same side. ``8dd0ec0``
+packs the correlator's register arrays, so that sign-off's RTL comparison pairs their
+registers by name. ``1ebb15a`` (release 1.1) holds the memory enables off in scan shift,
+because the power check of release 1.0 found the shift above full load, and takes the
+IDCODE version from tie cells. Release 1.1 is a functional ECO on the layout of release
+1.0, so the floorplan stays as it was.
 
 .. list-table::
    :header-rows: 1
