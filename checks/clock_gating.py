@@ -64,11 +64,17 @@ def main():
     # TRACE EACH CLOCK PIN
     units = collections.defaultdict(lambda: {"flops": 0, "gated": 0, "ungated": 0, "roots": collections.Counter()})
     problems = collections.defaultdict(list)
+    spares = 0
     for flop in flops:
+        kind, source, _, gates = netlist.clock_source(flop)
+        # Spare flip-flops with their clock pin tied hold no state and are left
+        # out; one that a metal fix has wired to a clock counts as any other.
+        if flop.name.startswith("spare_") and kind == "tie":
+            spares += 1
+            continue
         unit = unit_of(flop.name)
         record = units[unit]
         record["flops"] += 1
-        kind, source, _, gates = netlist.clock_source(flop)
         if kind != "port":
             problems[unit].append(f"{flop.name}: clock comes from {kind} {source}")
             continue
@@ -106,6 +112,7 @@ def main():
     lines.append(f"total {total} flops, {gated} behind a clock gate ({100.0 * share:.1f}%, target {100.0 * TARGET:.0f}%)")
     count = sum(len(found) for found in problems.values())
     lines.append(f"flops outside their unit's root gate: {count}")
+    lines.append(f"spare flip-flops with a tied clock, left out: {spares}")
     for unit in sorted(problems):
         lines.append(f"  {unit}: {len(problems[unit])}, first {problems[unit][0]}")
     with open(os.path.join(work, "report.txt"), "w") as handle:
