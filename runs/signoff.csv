@@ -6,16 +6,16 @@ bowsprit,bench_track_end_ns,4.0372e+06
 bowsprit,bench_track_start_ns,2.13756e+06
 bowsprit,bench_window_end_ns,2.43926e+07
 bowsprit,bench_window_start_ns,2.36051e+07
-bowsprit,cell_area_um2,1.34446e+06
+bowsprit,cell_area_um2,1.35848e+06
 bowsprit,core_area_um2,5.28191e+06
 bowsprit,die_area_um2,9.51402e+06
 bowsprit,excepted_endpoints,22724
 bowsprit,exceptions,52
-bowsprit,hold_slack_ns,0.086247
+bowsprit,hold_slack_ns,0.0896
 bowsprit,max_delays_ns,28.695
 bowsprit,period_ns,8.695
-bowsprit,power_mw,51.76
-bowsprit,setup_slack_ns,1.24341
-bowsprit,synth_cells,56546
-bowsprit,timed_endpoints,112481
-bowsprit,wire_length_um,5.11952e+06
+bowsprit,power_mw,51.9505
+bowsprit,setup_slack_ns,1.22483
+bowsprit,synth_cells,56718
+bowsprit,timed_endpoints,111003
+bowsprit,wire_length_um,5.29757e+06
