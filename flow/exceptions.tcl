@@ -239,6 +239,7 @@ proc timed_endpoints {} {
 }
 
 set base_timed [timed_endpoints]
+set held_macro_pins {}
 set untimed {}
 set rows {}
 set flagged {}
@@ -267,7 +268,15 @@ foreach entry $recorded {
       foreach name $covered_names {
         set pin [get_pins -quiet $name]
         if {![llength $pin] || ![is_register_pin $pin]} continue
-        if {[llength [common [launch_clocks $pin {} {}] [capture_clocks $pin]]]} { lappend same $name }
+        if {![llength [common [launch_clocks $pin {} {}] [capture_clocks $pin]]]} continue
+        # In shift the memory wrappers hold every macro enable low, so the
+        # macros' own checks on their other inputs fall away. The scan shift
+        # check asserts that no enable is high at any shift edge.
+        if {$mode eq "shift" && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend ::held_macro_pins $name
+          continue
+        }
+        lappend same $name
       }
       plain_set_case_analysis $value $ports
       set covered [llength $covered_names]
@@ -315,6 +324,9 @@ set listing [open $out/$mode.untimed w]
 foreach line $untimed { puts $listing $line }
 close $listing
 
+if {[llength $held_macro_pins]} {
+  puts "census: $mode [llength $held_macro_pins] memory input pins untimed while the scan shift hold keeps every enable low"
+}
 puts "census: $mode [llength $rows] exceptions, $total endpoints under path exceptions, [llength $base_timed] timed endpoints,\
   [llength $flagged] register paths inside one clock"
 if {[llength $flagged]} {

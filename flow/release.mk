@@ -39,7 +39,7 @@ $(BASE_STAGES)/final.gds: $(BASE_DIR)/commit.txt
 	  { tail -20 $(BASE_DIR)/make.log; exit 1; }
 	@grep -E '^(gds|eco): ' $(BASE_DIR)/make.log || true
 
-$(BASE_STAGES)/final.v $(BASE_STAGES)/eco.v $(BASE_STAGES)/eco.def $(BASE_STAGES)/eco.odb: $(BASE_STAGES)/final.gds
+$(BASE_STAGES)/8_detail.def $(BASE_STAGES)/final.v $(BASE_STAGES)/eco.v $(BASE_STAGES)/eco.def $(BASE_STAGES)/eco.odb: $(BASE_STAGES)/final.gds
 
 release-1.0: $(BASE_STAGES)/final.gds
 

@@ -147,7 +147,9 @@ route-picture: $(STAGE_DIR)/final.def
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks, the
-# routed timing reports that read sign-off's parasitics, and the views. Make
+# routed timing reports that read sign-off's parasitics, and the views. The
+# floorplan check reads release 1.0's placed layout, whose floorplan the ECO
+# keeps (sign-off's frozen check). Make
 # stops on a failing verdict, while an open one exits 0 as sign-off does.
 # --record renews runs/signoff.csv, which a change of figures must commit.
 SIGNOFF_OUT    = build/signoff/full
@@ -159,7 +161,7 @@ signoff: $(STAGE_DIR)/final.gds
 	  census census-bad capture-routed shift-reset views views-readback pinout-bad views-readback-bad \
 	  check-power check-scan-hold-bad spare-report spare-report-bad SCAN_NETLIST=$(STAGE_DIR)/final.v \
 	  SCAN_CHAINS_LIST=$(STAGE_DIR)/release_scan_chains.txt CHECK_NETLIST=$(STAGE_DIR)/final.v \
-	  FLOORPLAN_DEF=$(STAGE_DIR)/final.def RELEASE_1_0_NETLIST=$(BASE_STAGES)/final.v
+	  FLOORPLAN_DEF=$(BASE_STAGES)/8_detail.def RELEASE_1_0_NETLIST=$(BASE_STAGES)/final.v
 
 # POWER
 # Each workload's power on the final netlist with extracted parasitics, and

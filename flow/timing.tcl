@@ -42,7 +42,34 @@ if {$reset_input ne ""} {
   set_input_delay -clock clk -max $reset_late [get_ports rst_n]
   set_input_delay -clock clk -min $reset_early [get_ports rst_n]
 }
-check_constraints $out/$report_name.setup.rpt
+
+# GAPS
+# The spare flip-flops' clock pins are tied low by design, so a warning on
+# unclocked pins that names only them is no gap. Any other warning stops the
+# run, as check_constraints does.
+proc check_constraints_but_spares {report} {
+  check_setup -verbose > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set gaps {}
+  set blocks [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $text]
+  foreach block $blocks {
+    set lines [split $block "\n"]
+    set pins [lrange $lines 1 end]
+    if {[string match "*unclocked register/latch pins*" [lindex $lines 0]] && [llength $pins]
+        && ![llength [lsearch -all -inline -not -regexp $pins {^  spare_g[0-9]+_flop/CLK$}]]} {
+      puts "timing: [llength $pins] spare flip-flops with a tied clock"
+      continue
+    }
+    lappend gaps $block
+  }
+  if {[llength $gaps] || [regexp -all {Warning} $text] != [llength $blocks]} {
+    puts [join $gaps "\n"]
+    stage_fail "constraints leave gaps, see $report"
+  }
+}
+check_constraints_but_spares $out/$report_name.setup.rpt
 
 # PARASITICS
 # A routed database reads an extraction of its own wires. Only nets that
