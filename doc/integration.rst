@@ -43,9 +43,10 @@ No order for powering the two supplies was found in the kit's I/O documents, and
 pads with one supply missing have not been analysed. The board therefore holds
 ``rst_n`` and ``trst_n`` low until both supplies are up.
 
-At full load the chip draws 49.71 mW at the typical corner (estimate, power check on the
-final netlist), 41.0 mA from VDD and 0.15 mA from IOVDD. A scan shift at 20 MHz draws
-50.79 mW, 2.2% more. The power of each workload is in the power document. The IOVDD
+At full load the chip draws 49.904 mW at the typical corner (estimate, power check on
+the final netlist of release 1.1), 41.18 mA from VDD and 0.15 mA from IOVDD. A
+scan shift at 20 MHz draws 42.89 mW, 86.0% of full load, because the
+memories' enables are held off while the chains shift. The power of each workload is in the power document. The IOVDD
 figure is the I/O side of the pads in the power check's window. No check of the
 project analyses the IOVDD rail itself.
 
@@ -295,7 +296,10 @@ the chip sits in a board chain as a device with IDCODE and BYPASS only.
      - 1 bit
 
 The manufacturer field of the IDCODE is 0 and is to be assigned by chip integration,
-which is an RTL change. The bit layout of ``MBIST`` is in the interface specification,
+which is an RTL change. The version field (bits 31 to 28) is 1 in release 1.1 and comes
+from a tie-high and a tie-low cell per bit, placed side by side beside the TAP, so that a
+metal-only revision can set another value (specification, section DFT). ``CHIP_ID``
+of the register map is a constant of the RTL and does not follow such a change. The bit layout of ``MBIST`` is in the interface specification,
 section JTAG.
 
 The memory BIST needs ``rst_n`` high and ``clk`` at speed. It runs as follows:
@@ -411,8 +415,8 @@ directions.
 Open items
 ----------
 
-Sign-off passes on this layout with nothing open (``runs/release-1.0.rst``). These
-points remain for integration and test:
+Sign-off on the release 1.1 layout ends SIGNOFF OPEN, with the mutant check open on its
+pending row and every other check passed (``runs/release-1.1.rst``). These points remain for integration and test:
 
 * The chip holds 53,696 logic cells by sign-off's count. That is above the
   requirements' figure of about 32,000 standard cells and within the specification's
@@ -421,9 +425,13 @@ points remain for integration and test:
   RTL change.
 * No scan test patterns have been generated. The chains were checked by the shift
   simulation only.
-* A scan shift at 20 MHz draws 2.2% more than full load, because the memories' enables
-  follow scan flops in test mode. The specification sets no budget for it, and the IR
-  drop was not analysed at that power.
+* A scan shift at 20 MHz draws 86.0% of full load. The specification sets no
+  budget for it. The IR drop is judged at full load, which is above it.
+* 74 groups of spare cells stand over the rows for metal-only fixes (specification,
+  section Floorplan). The flip-flops and muxes nearest the middle of the channel between
+  ``u_part0`` and ``u_part1`` are 222 um and 210 um away, above the aim of about
+  200 um.
+* ``CHIP_ID`` does not follow a metal-only change of the IDCODE version.
 * The order of the two supplies at power-up, the pads with one supply missing and the
   IOVDD rail have not been analysed.
 * The output pads drive 10 pF, above their Liberty capacitance limit and inside their

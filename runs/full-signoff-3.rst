@@ -5,7 +5,7 @@ The whole sign-off (``signoff run signoff/bowsprit.toml -j 8 --record``) was run
 routed, sealed and filled layout built by ``make gds`` from commit ``a0a7fd3``. It
 started at 12:35 and ended after 98 minutes.
 
-.. image:: layout.png
+.. image:: layout-d9fb00a.png
    :width: 320
    :alt: routed layout of commit a0a7fd3
 

@@ -8,7 +8,7 @@ build/signoff/full --record``) and then the project's own checks on the final ne
 The flow took 15 minutes, sign-off 145 minutes beside another sign-off run on the same
 machine, and the own checks 32 minutes.
 
-.. image:: layout.png
+.. image:: layout-d9fb00a.png
    :width: 320
    :alt: routed layout of release 1.0
 

@@ -88,3 +88,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 0 (drc pass)
      - 1.34 (52.1%)
+   * - release-1.1 (functional ECO on release 1.0; SIGNOFF OPEN, mutants)
+     - 6acfee2
+     - GDS, sealed and filled
+     - +1.225
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0 (drc pass)
+     - 1.36 (52.4%)
