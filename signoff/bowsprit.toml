@@ -110,6 +110,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where chain 0 passes from sample_clk to clk"
 
+# LONG RUNS
+# The live count's Gray bit 21 first rises after 2^25 raw samples, about 70 s of
+# simulation with clk held. That is beyond the main bench's time and far beyond
+# a netlist simulation, so the run stands apart.
+[[extra_bench]]
+top = "bowsprit_tb"
+files = ["tb/spi_host.sv", "tb/jtag_host.sv", "tb/trx_source.sv", "tb/bowsprit_tb.sv"]
+plusargs = ["+test=live"]
+
 # RELEASE 1.1
 # The layout is a functional ECO on release 1.0's finished layout, rebuilt
 # from its own commit under build/release-1.0.

@@ -169,10 +169,15 @@ module bowsprit_tb;
   end
 
   // Each clock starts at its own offset, so the three are asynchronous.
+  // clk_held stops clk low, as a board does that gates the core clock.
+  bit clk_held;
+
   initial begin
     #(1.3);
     forever begin
       #(clk_period / 2.0);
+      if (clk_held && !clk)
+        @(negedge clk_held);
       clk = ~clk;
     end
   end
@@ -991,6 +996,23 @@ module bowsprit_tb;
     if (longint'(value) > last || longint'(value) < first - 1)
       fail($sformatf("%s: LIVE_COUNT %0d while the stimulus went from sample %0d to %0d during the read",
                      what, value, first, last));
+  endtask
+
+  // RUN: LIVE COUNT
+  // The live count runs past 2^21 decimated samples, where bit 21 of its Gray code
+  // first rises, while clk is held. Only the sample clock then toggles, so the run is
+  // short. The register is read again once clk runs.
+  task automatic run_live();
+    longint last_block;
+    power_up(0);
+    reg_write(FE_CTRL, 32'h1);
+    check_live_count("live count with the front end on");
+    clk_held = 1;
+    last_block = (longint'(1) << 21) + 40;
+    #(real'(16 * last_block) * sample_period);
+    clk_held = 0;
+    repeat (8) @(posedge clk);
+    check_live_count("live count past 2^21 decimated samples");
   endtask
 
   // RUN: WORKLOAD (DR-3)
@@ -2246,6 +2268,7 @@ module bowsprit_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_ns = 30ms;
+      "live":     watchdog_ns = 1400ms;
       default:    watchdog_ns = 12ms;
     endcase
     stim_required = 0;
@@ -2268,6 +2291,7 @@ module bowsprit_tb;
       "resets_fe":   run_resets_fe();
       "spi":         run_spi();
       "jtag":        run_jtag();
+      "live":        run_live();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
