@@ -74,8 +74,10 @@ Findings on the plan
      - serious
      - The live count runs on the ungated branch, only ``rst_n`` resets it, and a
        front-end reset marks every channel out of lock.
-     - ``test=track`` and ``test=workload`` (seed after a 100 us idle gap) and
-       ``test=resets_fe`` (front-end reset while tracking).
+     - ``test=track`` and ``test=workload`` (seed after a 100 us idle gap),
+       ``test=resets_fe`` (front-end reset while tracking) and ``test=live`` (the count
+       read past 2^21 decimated samples, with ``clk`` held low meanwhile; sign-off runs
+       it as an extra bench).
    * - DR-9
      - A strong peak saturates 16 bits after a few dwells and the tie rule then fills
        the list with one cluster.

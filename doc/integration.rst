@@ -415,10 +415,12 @@ directions.
 Open items
 ----------
 
-Sign-off on the release 1.1 layout ends SIGNOFF OPEN, with the mutant check open on its
-pending row and every other check passed (``runs/release-1.1.rst``). These points remain for integration and test:
+Sign-off on the release 1.1 layout ends SIGNOFF PASS in ``make signoff`` and SIGNOFF FAIL
+in the release run, on the mutant check alone: a release counts only the design's own
+bench, which catches 25 of 30 mutants against 26 (``runs/release-1.1.rst``). These
+points remain for integration and test:
 
-* The chip holds 53,696 logic cells by sign-off's count. That is above the
+* The chip holds 53,745 logic cells by sign-off's count. That is above the
   requirements' figure of about 32,000 standard cells and within the specification's
   corrected plan of about 54,000 (section Size).
 * The IDCODE manufacturer field is 0 until chip integration assigns one, which is an

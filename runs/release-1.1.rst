@@ -147,46 +147,64 @@ the other on Metal1, Via1 and Metal2. No such change has been made.
 Sign-off
 --------
 
-``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of ``6acfee2`` with an
+``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of ``6a3bf14`` with an
 empty ``build/``. It rebuilt release 1.0 from ``d9fb00a``, synthesized the new RTL, ran
-the ECO and the GDS merge, and then the whole sign-off. The verdict is SIGNOFF OPEN:
-29 checks passed, mutants is open on its pending row, and rebuilt, levels, faults and
-record had nothing to judge (record was written, and ``runs/signoff.csv`` is renewed in
-``daf211a``). Lines from its report::
+the ECO and the GDS merge, and then the whole sign-off. The verdict is SIGNOFF PASS:
+30 checks passed, and rebuilt, levels, faults and record had nothing to judge (record
+was written, and ``runs/signoff.csv`` came out unchanged). Lines from its report::
 
-    PASS  frozen       7 of 7 items passed, 431 s
-    PASS  slack        60 of 60 items passed, 301 s
-    PASS  drc          3 of 3 items passed, 2643 s
-    PASS  lvs          27 of 27 items passed, 3608 s
-    PASS  routing      6 of 6 items passed, 4453 s
-    PASS  gatesim      18 of 18 items passed, 5715 s
-    OPEN  mutants      1 of 2 items passed, 5903 s
-    PASS  rtl          7 of 7 items passed, 6176 s
-    PASS  ir           2 of 2 items passed, 6886 s
-    SIGNOFF OPEN bowsprit (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 254 s
+    PASS  slack        60 of 60 items passed, 315 s
+    PASS  drc          3 of 3 items passed, 2472 s
+    PASS  routing      6 of 6 items passed, 4328 s
+    PASS  lvs          27 of 27 items passed, 5421 s
+    PASS  gatesim      18 of 18 items passed, 5980 s
+    PASS  mutants      2 of 2 items passed, 6572 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    PASS  rtl          7 of 7 items passed, 6609 s
+    PASS  ir           2 of 2 items passed, 7200 s
+    SIGNOFF PASS bowsprit: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Equiv proved the final netlist equal to the new synthesis (6 of 6 items). The rtl
-check matched it to the RTL, with 110 of 38,574 compare points (fft16 products) on
-random cycles, as in release 1.0. Gatesim passed every bench run, the jtag run's BIST
-marches among them, on both netlists from three random starts and from all ones.
+``signoff run signoff/bowsprit.toml --release -j 6 --out build/signoff/release`` then
+ran on the same build. Its verdict is SIGNOFF FAIL, on the mutant check alone: a release
+counts only the design's own bench, which catches 25 of 30 against 26. Every other
+check passed as in the ``make signoff`` run::
 
-The own checks stopped at the first run on the clock-gating check, which counted the
-74 spare flip-flops as flops outside their unit's gate. The check now leaves out spare
-flip-flops whose clock pin is tied (``64b7641``), and the own checks were run again on
-the same build. The second run, with ``make -k`` and the ECO's files held as made, passed
-every own check.
+    FAIL  mutants      1 of 2 items passed, 7978 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
+    PASS  power        4 of 4 items passed, 10583 s
+    PASS  ir           2 of 2 items passed, 10724 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL bowsprit (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
-``signoff run --release`` was not run. With the mutant check open it cannot pass, as a
-release run takes nothing open, so release 1.1 is not signed off.
+Release 1.1 is therefore not signed off. Equiv proved the final netlist equal to the
+new synthesis (6 of 6 items). The rtl check matched it to the RTL, with 111 of 38,574
+compare points (fft16 products) on random cycles in the ``make signoff`` run and 108 of
+38,643 in the release run, as in release 1.0. Gatesim passed
+every run of the design's bench, the jtag run's BIST marches among them, on both
+netlists from three random starts and from all ones. The figures of this run equal
+those of the earlier ``make signoff`` run of ``6acfee2``, whose layout is the same.
 
 Mutants
 -------
 
 The mutant check drew its 30 mutants over all modules anew where the wrappers' enable
-expressions changed, and caught 25 (4 proved equivalent and one set aside by its RAM
-rule were redrawn) against a bar of 26. It caught 17 of 20 in control logic against 14.
-The check stands as open in ``signoff/pending`` with the reason below. The design was
-not changed for any survivor.
+expressions changed (4 proved equivalent and one set aside by its RAM rule were
+redrawn). The design's own bench catches 25 against a bar of 26, and 17 of 20 in
+control logic against 14. The design was not changed for any survivor.
+
+Survivor 16, the first stage of live-count Gray bit 21 stuck at 0, now has a run of its
+own, ``+test=live``. The bit first rises at ``sample_clk`` edge 33,554,435, 1.29 s after
+reset, and ``LIVE_COUNT`` is read-only, so only a run of that length reaches it. The run
+holds ``clk`` low while ``sample_clk`` runs past 2^21 decimated samples, and then reads
+``LIVE_COUNT``. It took 70 s on the bench's build, and a netlist simulation of it would
+take hours, so it stands as an extra bench of sign-off and not as a run of the design's
+bench. With it on, the check catches 16 too::
+
+    BENCH FAIL: 1290578366.808 ns live: live count past 2^21 decimated samples: LIVE_COUNT 2097146 while the stimulus went from sample 2097154 to 2097164 during the read
+
+That brings ``make signoff`` to 26 of 30, but a release run does not count an extra
+bench. The four other survivors change no output that any run can show:
 
 .. list-table::
    :header-rows: 1
@@ -194,39 +212,31 @@ not changed for any survivor.
    * - Mutant
      - Change
      - Why no run of the bench shows it
-   * - 24 (new)
+   * - 24 (new in 1.1)
      - ``rtl/sram_512x64.sv`` line 32, ``u_snap3``'s ``ren`` stuck at 1 in ``ren &
        hold_n``
      - with the read enable high in a write, the macro writes through and its output
        shows the written word. The snapshot store writes only when no pass streams
        (``write_grant`` waits for ``stream_read`` low), and a dwell's capture starts only
        after the last pass has read the snapshot (specification, section Dwells), so no
-       pass reads the word that a write put on the output. Every bench run passes with
-       it on.
+       pass reads the word that a write put on the output.
    * - 12
      - ``rtl/fft16.sv`` line 41, bit 4 of ``phases`` stuck at 1 on ``job_start``
-     - as in release 1.0: every job loads ``NUM_PHASES = 24``, which has bit 4 set
+     - every job loads ``NUM_PHASES = 24``, which has bit 4 set, so it is equivalent
    * - 15
      - ``rtl/frontend.sv`` line 179, ``comb_delay_q`` never reset
-     - as in release 1.0: three strobes flush it before the first sample is pushed
-   * - 16
-     - ``rtl/sync_2ff.sv`` line 11, first stage of live-count Gray bit 21 stuck at 0
-       (``u_regfile.g_sync_live[21]``)
-     - the bit first rises at ``sample_clk`` edge 33,554,435, 1.29 s after reset.
-       ``LIVE_COUNT`` is read-only and only ``rst_n`` clears it (interface
-       specification, section Registers), so no register write can start the count
-       near that edge. Running up to it took about 17 s of the bench's build for each
-       1,048,576 ``sample_clk`` cycles with ``clk`` running, so about 550 s in all,
-       against 40 s for every run of the bench together. A run that forces the count
-       near the edge from the bench does catch it (0.1 s), but sign-off's design check
-       fails a bench that reaches inside the design (``bench/inside``), so no allowed
-       run can.
+     - three strobes flush it before the first sample is pushed after any reset
    * - 32
      - ``rtl/power_accum.sv`` line 250, ``acc_rd_data`` never reset
-     - as in release 1.0: it is read only with ``acc_rd_ack``, which loads it
+     - it is read only while ``acc_rd_ack`` is high, and the edge that raises
+       ``acc_rd_ack`` also loads it, so it is equivalent
 
-The control survivors are release 1.0's 91, 106 and 108, explained in
-``runs/full-signoff-4.rst``. None of these explanations is a formal proof.
+Sign-off replaces a mutant that its proof shows to change no output, and 12 and 32 are
+of that kind. Their proofs ran out of time on the flat design (``prlimit --cpu=20`` for
+the proof and 28 for the RAM rule in the logged commands). A mutants-only run with
+``patience = 20`` in place of 3 gave the same limits, so the patience setting does not
+reach them, and it stays at 3. The control survivors are release 1.0's 91, 106 and 108,
+explained in ``runs/full-signoff-4.rst``. None of these explanations is a formal proof.
 
 Before and after
 ----------------
@@ -290,7 +300,8 @@ Before and after
      - 99.46% lines, 96.83% branches
    * - mutants, all and control
      - 26 of 30, 17 of 20
-     - 25 of 30 (open), 17 of 20
+     - 25 of 30 by the design's bench (short of 26 at a release), 26 of 30 with the
+       live-count run; 17 of 20
 
 The scan shift now draws less than full load, so the IR drop at full load, 0.507% of
 VDD against the limit of 1.6%, covers it; no separate analysis was run at the shift's
@@ -299,8 +310,7 @@ power.
 The project's own checks
 ------------------------
 
-On the final netlist of the ``make signoff`` build (``6acfee2``, with the check fixes of
-``64b7641`` and ``edf5e13``):
+On the final netlist of the ``make signoff`` build of ``6a3bf14``:
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +343,7 @@ On the final netlist of the ``make signoff`` build (``6acfee2``, with the check 
      - pass (limit 225 um); the bad case fails on distance alone
 
 The pinout is unchanged, and so are the abstract LEF and the SDC views. ``make views``
-wrote (``bowsprit.sha256``)::
+wrote (``bowsprit.sha256``, from the build of ``6acfee2``)::
 
     9943e2bc0f0a923c5f5824981bc18ffe89a6c56a81d49661cc73c345f0fb3728  bowsprit.gds
     4f29449221591e676ad6e00584b3bc3b8e7508ee11eaaca19fd61819e1e7750c  bowsprit.v
@@ -349,10 +359,19 @@ wrote (``bowsprit.sha256``)::
     c32052e50999bc170d4129e91f4548a460024b2b4a09456eac56825efe5f29be  bowsprit_bist.sdc
     fe87dfaeb55849517f69d442bb2b5160c667c4e8fc1c6bb36de487ab0acc622e  bowsprit_shift.sdc
 
+The build of ``6a3bf14`` wrote the same twelve checksums for every view but the GDS. Its
+GDS (``c38651de63a599c4...``) has the same size and differs in 3,318 bytes, all in the
+time stamps of the library and its structures.
+
 Not run or not judged
 ---------------------
 
-* ``signoff run --release``, which cannot pass while the mutant check is open.
+* A release verdict of SIGNOFF PASS: the release run fails on the mutant check.
+* The arrangement that the requirements give for an ECO (the frozen design's RTL and
+  scripts left as they are, the RTL and test change as a patch in ``eco/`` that make
+  applies to a copy, and a sign-off configuration of its own with a ``[frozen]``
+  table). Release 1.1 changes ``rtl/`` in place, rebuilds release 1.0 from its commit,
+  and keeps ``[frozen]`` in the design's one configuration.
 * A metal-only revision of the IDCODE version or with the spares; this release only
   prepares it.
 * The kit's extra DRC rules (``decks.extra_rules`` is false at this size).

@@ -97,3 +97,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 0 (drc pass)
      - 1.36 (52.4%)
+   * - release-1.1 again (make signoff SIGNOFF PASS; release run SIGNOFF FAIL, mutants)
+     - 6a3bf14
+     - GDS, sealed and filled
+     - +1.225
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0 (drc pass)
+     - 1.36 (52.4%)
