@@ -1,9 +1,32 @@
 DESIGN_TOP = bowsprit
-BUILD      = build/flow
-SYNTH_DIR  = $(BUILD)/synth
-STAGE_DIR  = $(BUILD)/stages
-CHECKS     = build/checks
 PYTHON    ?= python3
+
+# LEVELS
+# The frozen design is release 1.0: the RTL and scripts of this checkout,
+# built in build/flow. Release 1.1 is a functional ECO on its finished
+# database, built in build/eco from a copy of the sources with the patch in
+# eco/ applied (flow/release.mk).
+LEVEL ?= frozen
+ifeq ($(LEVEL),eco)
+SOURCE = build/eco/src/
+BUILD  = build/eco/flow
+CHECKS = build/eco/checks
+CONFIG = signoff/$(DESIGN_TOP)-eco.toml
+FINAL_STAGE = release_eco
+INSERTION_STAGE = release_eco
+MACRO_SHIFT_HOLD = 1
+export MACRO_SHIFT_HOLD
+SCAN_OPTIONS = --macro-hold
+else
+SOURCE =
+BUILD  = build/flow
+CHECKS = build/checks
+CONFIG = signoff/$(DESIGN_TOP).toml
+FINAL_STAGE = eco
+INSERTION_STAGE = 12_finish
+endif
+SYNTH_DIR = $(BUILD)/synth
+STAGE_DIR = $(BUILD)/stages
 
 .DEFAULT_GOAL := all
 
@@ -11,8 +34,8 @@ include flow/settings.mk
 include tools/tools.mk
 
 # Sources in the order of the RTL's own file list, top first.
-CORE_FILES ?= $(filter-out rtl/bowsprit.sv,$(shell sed -e 's/\#.*//' rtl/files.f))
-RTL_FILES = rtl/bowsprit.sv $(CORE_FILES)
+CORE_FILES ?= $(addprefix $(SOURCE),$(filter-out rtl/bowsprit.sv,$(shell sed -e 's/\#.*//' $(SOURCE)rtl/files.f)))
+RTL_FILES = $(SOURCE)rtl/bowsprit.sv $(CORE_FILES)
 
 FLOW_SETTINGS = DESIGN_TOP THREADS SYNTH_DIR STAGE_DIR RTL_FILES \
   TECH_LEF CELL_LEF PAD_LEF MACRO_LEF MACRO_NAMES SLOW_LIBS FAST_LIBS RC_SETUP \
@@ -162,7 +185,7 @@ flow-ci-bad: $(foreach case,$(BAD_CASES),bad-$(case)) bad-equiv
 
 # Sign-off's early checks of the constraints on the placed layout.
 early: $(STAGE_DIR)/8_detail.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(STAGE_DIR)/8_detail.def
+	signoff run $(CONFIG) --early $(STAGE_DIR)/8_detail.def
 
 # EQUIVALENCE
 # The netlist of the last placement stage, scan included, against the RTL.
@@ -199,7 +222,7 @@ $(TIMING_DIR)/%.rpt: $(STAGE_DIR)/8_detail.odb constraints/%.sdc $(TIMING_INPUTS
 # mode, on the final database, by file and line. It stops where one covers a
 # path between two registers of one clock, and the bad case adds such a one.
 CENSUS_DIR       = $(BUILD)/census
-CENSUS_STAGE     = release_eco
+CENSUS_STAGE     = $(FINAL_STAGE)
 CENSUS_THREADS   = 2
 CENSUS_SDC_func  = constraints/func.sdc constraints/func_static.sdc
 CENSUS_SDC_bist  = constraints/bist.sdc
@@ -250,8 +273,8 @@ $(TIMING_DIR)/capture_%.rpt: $(STAGE_DIR)/9_cts.odb constraints/capture.sdc $(TI
 # extracted at each corner, the larger RC with the slow libraries and the
 # smaller with the fast ones. make signoff must have run on this layout
 # first. Each corner is a session of its own.
-CAPTURE_STAGE         = release_eco
-CAPTURE_PARASITICS    = build/signoff/full/parasitics
+CAPTURE_STAGE         = $(FINAL_STAGE)
+CAPTURE_PARASITICS    = $(SIGNOFF_OUT)/parasitics
 PARASITICS_slow       = $(CAPTURE_PARASITICS)/slow_1p08V_125C.spef
 PARASITICS_fast       = $(CAPTURE_PARASITICS)/fast_1p32V_m40C.spef
 ROUTED_TIMING_THREADS = 2
@@ -308,25 +331,39 @@ clean:
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off's function checks run from the sources
 # alone; the model check regenerates the committed cases and compares them.
-SIGNOFF_CI_OUT = build/signoff/ci-function
+SIGNOFF_CI_OUT = $(patsubst %/flow,%,$(BUILD))/signoff/ci-function
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-function model-check unit-tests
+.PHONY: ci signoff-function model-check unit-tests unit-tests-eco eco-ci eco-ci-level equiv-synth
 
-ci: tools-present model-check signoff-function flow-ci own-checks own-checks-bad
+ci: tools-present model-check signoff-function flow-ci own-checks own-checks-bad eco-ci
+
+# Release 1.1 in CI: the function checks on the patched copy, its synthesis
+# proved equal to that copy, and its constraints held early on that netlist.
+eco-ci: eco-source
+	$(MAKE) --no-print-directory LEVEL=eco eco-ci-level
+
+eco-ci-level: signoff-function equiv-synth
+	signoff run $(CONFIG) --early $(NETLIST)
+
+equiv-synth: $(NETLIST)
+	@mkdir -p $(BUILD)
+	$(EQUIV_RUN) "$$(realpath $(BUILD))/equiv_synth" $(NETLIST) $(SYNTH_DIR)/hints
 
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
 
 signoff-function:
-	signoff run signoff/$(DESIGN_TOP).toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_OUT)
+	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_CI_OUT)
 
+UNIT_TESTS = host searchA searchB track
 unit-tests:
-	bash tests/unit/host/run.sh
-	bash tests/unit/searchA/run.sh
-	bash tests/unit/searchB/run.sh
-	bash tests/unit/track/run.sh
+	$(foreach unit,$(UNIT_TESTS),bash tests/unit/$(unit)/run.sh &&) true
+
+# The same on the patched copy of release 1.1, whose host test has its ports.
+unit-tests-eco: eco-source
+	$(foreach unit,$(UNIT_TESTS),bash $(ECO_SOURCE)/tests/unit/$(unit)/run.sh &&) true
 
 # OWN CHECKS
 # Scan shift through every chain, a four-state reset run and the share of
@@ -346,13 +383,13 @@ CHECK_NETLIST ?= $(NETLIST)
 $(STAGE_DIR)/8_detail.v: $(STAGE_DIR)/8_detail.odb
 
 check-scan: $(SCAN_NETLIST)
-	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS_LIST)
+	$(PYTHON) checks/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS_LIST) --work $(CHECKS)/scan_shift $(SCAN_OPTIONS)
 
 check-xprop: $(NETLIST)
-	$(PYTHON) checks/xprop.py $(CHECK_NETLIST)
+	$(PYTHON) checks/xprop.py $(CHECK_NETLIST) --work $(CHECKS)/xprop
 
 check-gating: $(NETLIST)
-	$(PYTHON) checks/clock_gating.py $(CHECK_NETLIST)
+	$(PYTHON) checks/clock_gating.py $(CHECK_NETLIST) --work $(CHECKS)/clock_gating
 
 check-scan-bad: $(STAGE_DIR)/8_detail.odb
 	@mkdir -p $(CHECKS)/bad
@@ -360,14 +397,15 @@ check-scan-bad: $(STAGE_DIR)/8_detail.odb
 	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan.v --chains $(STAGE_DIR)/scan_chains.txt --work $(CHECKS)/scan_shift_bad
 
 # The release 1.0 netlist drives its macro enables from the shifting flops,
-# so the scan shift check must fail on it for that reason alone.
-RELEASE_1_0_NETLIST ?= build/release-1.0/build/flow/stages/final.v
+# so the scan shift check of release 1.1 must fail on it for that reason alone.
+RELEASE_1_0_NETLIST ?= $(BASE_STAGES)/final.v
 
 .PHONY: check-scan-hold-bad
 
 check-scan-hold-bad: $(RELEASE_1_0_NETLIST)
 	@mkdir -p $(CHECKS)/bad
-	! $(PYTHON) checks/scan_shift.py $(RELEASE_1_0_NETLIST) --work $(CHECKS)/scan_hold_bad > $(CHECKS)/bad/scan_hold.log
+	! $(PYTHON) checks/scan_shift.py $(RELEASE_1_0_NETLIST) --work $(CHECKS)/scan_hold_bad --macro-hold \
+	  > $(CHECKS)/bad/scan_hold.log
 	grep "^scan-hold:\|^scan_shift FAIL" $(CHECKS)/bad/scan_hold.log
 	grep -q "macro enables high in shift" $(CHECKS)/bad/scan_hold.log
 	grep -q "^scan_shift FAIL .*: 1 problems" $(CHECKS)/bad/scan_hold.log

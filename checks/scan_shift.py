@@ -259,6 +259,8 @@ def main():
     parser.add_argument("--chains", help="the flow's chain list (default: scan_chains.txt beside the netlist)")
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "checks", "scan_shift"))
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--macro-hold", action="store_true",
+                        help="fail when a macro enable is high at a shift edge (release 1.1 on)")
     arguments = parser.parse_args()
     started = time.time()
     work = os.path.abspath(arguments.work)
@@ -407,7 +409,7 @@ def main():
         for name in sorted(set(hold_counts) - set(macros)):
             problems.append(f"count line for {name}, which is no macro of the netlist")
         enabled_macros = sum(1 for row in hold_rows if row[3] is not None)
-        if hold_enabled:
+        if hold_enabled and arguments.macro_hold:
             problems.append(f"macro enables high in shift: {hold_enabled} of {hold_edges} macro-port edges "
                             f"on {enabled_macros} macros, first {first_enabled[1]} at shift edge {first_enabled[0]}")
 

@@ -240,6 +240,7 @@ proc timed_endpoints {} {
 
 set base_timed [timed_endpoints]
 set held_macro_pins {}
+set macro_shift_hold [expr {[info exists ::env(MACRO_SHIFT_HOLD)] && $::env(MACRO_SHIFT_HOLD)}]
 set untimed {}
 set rows {}
 set flagged {}
@@ -269,10 +270,11 @@ foreach entry $recorded {
         set pin [get_pins -quiet $name]
         if {![llength $pin] || ![is_register_pin $pin]} continue
         if {![llength [common [launch_clocks $pin {} {}] [capture_clocks $pin]]]} continue
-        # In shift the memory wrappers hold every macro enable low, so the
-        # macros' own checks on their other inputs fall away. The scan shift
-        # check asserts that no enable is high at any shift edge.
-        if {$mode eq "shift" && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        # Since release 1.1 the memory wrappers hold every macro enable low in
+        # shift, so the macros' own checks on their other inputs fall away
+        # there. The scan shift check asserts that no enable is high at any
+        # shift edge.
+        if {$mode eq "shift" && $::macro_shift_hold && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
           lappend ::held_macro_pins $name
           continue
         }

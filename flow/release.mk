@@ -1,12 +1,14 @@
 # RELEASE 1.1: A FUNCTIONAL ECO ON THE RELEASE 1.0 LAYOUT
-# The start is release 1.0's finished database, rebuilt from the files of its
-# own commit in a folder of its own, with that commit's settings and thread
-# counts. The patch takes the cones of the changed logic from this checkout's
-# synthesis; the spares and the patch go into free sites, and only the
-# touched nets are routed again.
-RELEASE_BASE_COMMIT = d9fb00a
-BASE_DIR    = build/release-1.0
-BASE_STAGES = $(BASE_DIR)/build/flow/stages
+# The frozen design (release 1.0) is this checkout's RTL and scripts, built in
+# build/flow. The ECO's sources are a copy of rtl/ and tests/ with the patch in
+# eco/ applied. Its start is the frozen design's finished database; the patch
+# takes the cones of the changed logic from a synthesis of the copy, the spares
+# and the patch go into free sites, and only the touched nets are routed again.
+ECO_SOURCE = build/eco/src
+ECO_PATCH  = eco/release-1.1.patch
+BASE_STAGES = build/flow/stages
+
+ifeq ($(LEVEL),eco)
 
 # Endpoints that the RTL change reaches: every enable of the memories, and
 # the version bits of IDCODE, whose tie cells are free inputs of the patch.
@@ -22,35 +24,22 @@ SPARE_GRID   = 10
 SPARE_MERGE  = 180
 SPARE_TARGET = 185
 
-.PHONY: release-1.0 release-eco
+.PHONY: release-eco
 
-# The source of release 1.0, laid out afresh when the commit changes.
-$(BASE_DIR)/commit.txt: FORCE
-	@mkdir -p $(BASE_DIR)
-	@git rev-parse --verify $(RELEASE_BASE_COMMIT)^{commit} > $@.new || \
-	  { echo "release 1.0 commit $(RELEASE_BASE_COMMIT) is not in this repository"; rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "release 1.0 source: $(RELEASE_BASE_COMMIT)"; fi
-
-$(BASE_STAGES)/final.gds: $(BASE_DIR)/commit.txt
-	find $(BASE_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name commit.txt -exec rm -rf {} +
-	git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(BASE_DIR)
-	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp TERM="$${TERM:-xterm}" PDK_ROOT="$(PDK_ROOT)" \
-	  FLOW_HOME="$(FLOW_HOME)" $(MAKE) --no-print-directory -C $(BASE_DIR) gds > $(BASE_DIR)/make.log 2>&1 || \
-	  { tail -20 $(BASE_DIR)/make.log; exit 1; }
-	@grep -E '^(gds|eco): ' $(BASE_DIR)/make.log || true
-
-$(BASE_STAGES)/8_detail.def $(BASE_STAGES)/final.v $(BASE_STAGES)/eco.v $(BASE_STAGES)/eco.def $(BASE_STAGES)/eco.odb: $(BASE_STAGES)/final.gds
-
-release-1.0: $(BASE_STAGES)/final.gds
+# The frozen design's views, made by the level above before this one starts.
+BASE_VIEWS = $(BASE_STAGES)/final.gds $(BASE_STAGES)/final.v $(BASE_STAGES)/eco.v $(BASE_STAGES)/eco.def \
+  $(BASE_STAGES)/eco.odb $(BASE_STAGES)/8_detail.def $(BASE_STAGES)/scan_chains.txt
+$(BASE_VIEWS):
+	@echo "$@ is missing: build the frozen design first (make gds)"; exit 1
 
 # PATCH AND SPARES
-$(STAGE_DIR)/release_patch.tcl: $(BASE_STAGES)/final.gds $(NETLIST) flow/eco_patch.py flow/release.mk
+$(STAGE_DIR)/release_patch.tcl: $(BASE_VIEWS) $(NETLIST) flow/eco_patch.py flow/release.mk
 	@mkdir -p $(STAGE_DIR)
 	$(PYTHON) flow/eco_patch.py --start $(BASE_STAGES)/eco.v --new $(NETLIST) \
 	  $(foreach t,$(ECO_TARGETS),--target $(t)) --free $(ECO_FREE) --inserted $(ECO_INSERTED) \
 	  --tcl $@ --report $(STAGE_DIR)/release_patch.txt
 
-$(STAGE_DIR)/release_spares.tcl: $(BASE_STAGES)/final.gds flow/spare_plan.py flow/release.mk
+$(STAGE_DIR)/release_spares.tcl: $(BASE_VIEWS) flow/spare_plan.py flow/release.mk
 	@mkdir -p $(STAGE_DIR)
 	$(PYTHON) flow/spare_plan.py --def $(BASE_STAGES)/eco.def --grid $(SPARE_GRID) --merge-um $(SPARE_MERGE) \
 	  --target-um $(SPARE_TARGET) --tcl $@
@@ -59,7 +48,7 @@ $(STAGE_DIR)/release_spares.tcl: $(BASE_STAGES)/final.gds flow/spare_plan.py flo
 STAMP_SETTINGS_release_eco = $(KIT_SETTINGS) FAST_LIBS DONT_USE_CELLS SETUP_SLACK_MARGIN ECO_HOLD_MARGIN \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_SEED ROUTE_TIME_LIMIT EXTRACTION_RULES
 STAMP_INPUTS_release_eco   = flow/release_eco.tcl flow/markers.tcl $(ROUTE_COMMON) $(STAGE_DIR)/release_patch.tcl \
-  $(STAGE_DIR)/release_spares.tcl $(BASE_DIR)/commit.txt
+  $(STAGE_DIR)/release_spares.tcl $(BASE_STAGES)/eco.odb
 $(STAGE_DIR)/release_eco.odb $(STAGE_DIR)/release_eco.stamp: private THREADS = $(ROUTE_THREADS)
 $(STAGE_DIR)/release_eco.odb: $(STAGE_DIR)/release_eco.stamp $(STAGE_DIR)/release_patch.tcl $(STAGE_DIR)/release_spares.tcl
 	cp $(BASE_STAGES)/scan_chains.txt $(STAGE_DIR)/release_scan_chains.txt
@@ -70,3 +59,22 @@ $(STAGE_DIR)/release_eco.odb: $(STAGE_DIR)/release_eco.stamp $(STAGE_DIR)/releas
 	@grep -E '^[a-z-]+: ' $(STAGE_DIR)/release_eco.log || true
 
 release-eco: $(STAGE_DIR)/release_eco.odb
+
+else
+
+# THE ECO LEVEL FROM THE FROZEN ONE
+# The copy is made afresh and replaces the old one only where it differs.
+.PHONY: eco-source eco-gds
+eco-source:
+	@rm -rf $(ECO_SOURCE).new
+	@mkdir -p $(ECO_SOURCE).new/tests
+	@cp -a rtl $(ECO_SOURCE).new/
+	@cp -a tests/unit tests/models $(ECO_SOURCE).new/tests/
+	patch -p1 -s -d $(ECO_SOURCE).new < $(ECO_PATCH)
+	@if diff -r -q $(ECO_SOURCE).new $(ECO_SOURCE) > /dev/null 2>&1; then rm -rf $(ECO_SOURCE).new; \
+	  else rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && echo "eco: sources patched"; fi
+
+eco-gds: $(STAGE_DIR)/final.gds eco-source
+	$(MAKE) --no-print-directory LEVEL=eco gds
+
+endif

@@ -90,9 +90,8 @@ endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_rule,$(stage))))
 
 # FINAL VIEWS
-# The DEF and netlist of the last round: since release 1.1 the functional ECO
-# on the release 1.0 layout (flow/release.mk).
-FINAL_STAGE ?= release_eco
+# The DEF and netlist of the last round: the ECO round of the frozen design,
+# or the functional ECO of release 1.1 (flow/release.mk).
 $(STAGE_DIR)/final.def: $(STAGE_DIR)/$(FINAL_STAGE).odb
 	cp $(STAGE_DIR)/$(FINAL_STAGE).def $@
 	cp $(STAGE_DIR)/$(FINAL_STAGE).v $(STAGE_DIR)/final.v
@@ -128,7 +127,6 @@ eco: $(STAGE_DIR)/eco.odb
 # CLOCK INSERTION
 # The sample clock's insertion from its pad, at the slow corner, on the
 # routed layout. The check must fail on a limit that no tree meets.
-INSERTION_STAGE ?= release_eco
 check-insertion: $(STAGE_DIR)/$(INSERTION_STAGE).odb
 	@INSERTION_STAGE=$(INSERTION_STAGE) INSERTION_LIMIT=$(SAMPLE_CLOCK_INSERTION_LIMIT) \
 	  $(PNR_RUN) -log $(BUILD)/insertion.log flow/check_insertion.tcl > /dev/null 2>&1 || \
@@ -146,22 +144,39 @@ route-picture: $(STAGE_DIR)/final.def
 	@ls -l $(BUILD)/layout_routed.png
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks, the
-# routed timing reports that read sign-off's parasitics, and the views. The
-# floorplan check reads release 1.0's placed layout, whose floorplan the ECO
-# keeps (sign-off's frozen check). Make
-# stops on a failing verdict, while an open one exits 0 as sign-off does.
-# --record renews runs/signoff.csv, which a change of figures must commit.
-SIGNOFF_OUT    = build/signoff/full
-SIGNOFF_CORES  = 8
+# Each level's whole sign-off on its final layout, then the project's own
+# checks, the routed timing reports that read sign-off's parasitics, and the
+# views. Make stops on a failing verdict, while an open one exits 0 as
+# sign-off does. --record renews runs/signoff.csv, which a change of figures
+# must commit. make signoff runs the frozen design and release 1.1 side by
+# side, each in its own folder and at its own core count.
+SIGNOFF_OUT    = $(patsubst %/flow,%,$(BUILD))/signoff/full
+SIGNOFF_CORES  = 7
 SIGNOFF_RECORD ?=
-signoff: $(STAGE_DIR)/final.gds
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory own-checks check-floorplan check-insertion \
-	  census census-bad capture-routed shift-reset views views-readback pinout-bad views-readback-bad \
-	  check-power check-scan-hold-bad spare-report spare-report-bad SCAN_NETLIST=$(STAGE_DIR)/final.v \
-	  SCAN_CHAINS_LIST=$(STAGE_DIR)/release_scan_chains.txt CHECK_NETLIST=$(STAGE_DIR)/final.v \
-	  FLOORPLAN_DEF=$(BASE_STAGES)/8_detail.def RELEASE_1_0_NETLIST=$(BASE_STAGES)/final.v
+LEVEL_CHECKS   = own-checks check-floorplan check-insertion census census-bad capture-routed shift-reset \
+  views views-readback pinout-bad views-readback-bad check-power
+LEVEL_SETTINGS = SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
+
+# Release 1.1 keeps release 1.0's floorplan (sign-off's frozen check), so its
+# floorplan check reads the placed layout of the frozen design.
+ifeq ($(LEVEL),eco)
+LEVEL_CHECKS   += check-scan-hold-bad spare-report spare-report-bad
+LEVEL_SETTINGS += SCAN_CHAINS_LIST=$(STAGE_DIR)/release_scan_chains.txt FLOORPLAN_DEF=$(BASE_STAGES)/8_detail.def \
+  RELEASE_1_0_NETLIST=$(BASE_STAGES)/final.v
+endif
+
+.PHONY: signoff signoff-level signoff-eco
+signoff-level: $(STAGE_DIR)/final.gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory $(LEVEL_CHECKS) $(LEVEL_SETTINGS)
+
+ifneq ($(LEVEL),eco)
+signoff-eco: eco-gds
+	$(MAKE) --no-print-directory LEVEL=eco signoff-level
+
+signoff: $(STAGE_DIR)/final.gds eco-gds
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-level signoff-eco
+endif
 
 # POWER
 # Each workload's power on the final netlist with extracted parasitics, and

@@ -1,7 +1,8 @@
 # SPARE CELLS
 # Count, reach and utilization of the spare cells in the final layout. The
 # bad target passes only when a limit of 1 um stops the report on distance
-# alone.
+# alone. Only release 1.1 has spares.
+ifeq ($(LEVEL),eco)
 SPARE_PATTERN  = *spare*
 # The specification asks for about 200 um. The channel between u_part0 and
 # u_part1 is full of release 1.0's cells, with no free run of the 13.92 um of
@@ -24,3 +25,5 @@ spare-report-bad: $(STAGE_DIR)/final.def
 	@if ! grep -q '^FAIL distance: ' $(SPARE_BAD_LOG) || grep '^FAIL' $(SPARE_BAD_LOG) | grep -qv '^FAIL distance: '; then \
 	  echo "spare report bad case: failed for another reason"; grep '^FAIL' $(SPARE_BAD_LOG); exit 1; fi
 	@grep '^FAIL distance: ' $(SPARE_BAD_LOG)
+
+endif
