@@ -675,7 +675,9 @@ packs the correlator's register arrays, so that sign-off's RTL comparison pairs 
 registers by name. ``1ebb15a`` (release 1.1) holds the memory enables off in scan shift,
 because the power check of release 1.0 found the shift above full load, and takes the
 IDCODE version from tie cells. Release 1.1 is a functional ECO on the layout of release
-1.0, so the floorplan stays as it was.
+1.0, so the floorplan stays as it was. ``rtl/`` holds the RTL of release 1.0, and release
+1.1's change stands as the patch ``eco/release-1.1.patch``, which the build applies to a
+copy.
 
 .. list-table::
    :header-rows: 1
