@@ -50,7 +50,12 @@ STAMP_SETTINGS_release_eco = $(KIT_SETTINGS) FAST_LIBS DONT_USE_CELLS SETUP_SLAC
 STAMP_INPUTS_release_eco   = flow/release_eco.tcl flow/markers.tcl $(ROUTE_COMMON) $(STAGE_DIR)/release_patch.tcl \
   $(STAGE_DIR)/release_spares.tcl $(BASE_STAGES)/eco.odb
 $(STAGE_DIR)/release_eco.odb $(STAGE_DIR)/release_eco.stamp: private THREADS = $(ROUTE_THREADS)
-$(STAGE_DIR)/release_eco.odb: $(STAGE_DIR)/release_eco.stamp $(STAGE_DIR)/release_patch.tcl $(STAGE_DIR)/release_spares.tcl
+
+# The stamp reads the patch and the spare plan, so they are written before it,
+# and the round follows the stamp alone: a patch written anew with the same
+# content reruns nothing.
+$(STAGE_DIR)/release_eco.stamp: $(STAGE_DIR)/release_patch.tcl $(STAGE_DIR)/release_spares.tcl
+$(STAGE_DIR)/release_eco.odb: $(STAGE_DIR)/release_eco.stamp
 	cp $(BASE_STAGES)/scan_chains.txt $(STAGE_DIR)/release_scan_chains.txt
 	ECO_START=$(BASE_STAGES)/eco.odb ECO_PATCH=$(STAGE_DIR)/release_patch.tcl \
 	  ECO_SPARES=$(STAGE_DIR)/release_spares.tcl \

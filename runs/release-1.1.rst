@@ -32,7 +32,11 @@ On the release 1.1 netlist it passes with 0 of 209,352 macro-port edges enabled.
 The ECO
 -------
 
-Every step is a make target, so a clean checkout rebuilds it (``flow/release.mk``):
+Every step is a make target, so a clean checkout rebuilds it (``flow/release.mk``). The
+steps below are those of the release commit ``6a3bf14``. The repository was arranged
+anew after it, with ``rtl/`` back at release 1.0, the RTL change as a patch in ``eco/``
+and a sign-off configuration for each level; that arrangement rebuilds the same layout
+(``runs/release-1.1-levels.rst``).
 
 #. ``make release-1.0`` lays out the files of commit ``d9fb00a`` in
    ``build/release-1.0`` and runs that commit's own ``make gds`` there, at its own
