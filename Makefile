@@ -27,6 +27,8 @@ INSERTION_STAGE = 12_finish
 endif
 SYNTH_DIR = $(BUILD)/synth
 STAGE_DIR = $(BUILD)/stages
+# Sign-off's folder of the level, whose parasitics the routed reports read.
+SIGNOFF_OUT = $(patsubst %/flow,%,$(BUILD))/signoff/full
 
 .DEFAULT_GOAL := all
 
@@ -375,9 +377,13 @@ unit-tests-eco: eco-source
 # Scan shift through every chain, a four-state reset run and the share of
 # gated flops; each -bad target passes only when its check fails.
 
-.PHONY: own-checks own-checks-bad check-scan check-xprop check-gating check-scan-bad check-xprop-bad check-gating-bad
+.PHONY: own-checks-level own-checks own-checks-bad check-scan check-xprop check-gating check-scan-bad check-xprop-bad check-gating-bad
 
 own-checks: check-scan check-xprop check-gating
+
+# The checks that make signoff runs after sign-off on a level, on their own.
+own-checks-level:
+	$(MAKE) --no-print-directory $(LEVEL_CHECKS) $(LEVEL_SETTINGS)
 own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad
 
 # CI checks the stitched placement and the synthesized netlist; make signoff
