@@ -367,10 +367,12 @@ signoff-function:
 
 UNIT_TESTS = host searchA searchB track
 unit-tests:
+	bash tests/unit/host/lint.sh
 	$(foreach unit,$(UNIT_TESTS),bash tests/unit/$(unit)/run.sh &&) true
 
 # The same on the patched copy of release 1.1, whose host test has its ports.
 unit-tests-eco: eco-source
+	bash $(ECO_SOURCE)/tests/unit/host/lint.sh
 	$(foreach unit,$(UNIT_TESTS),bash $(ECO_SOURCE)/tests/unit/$(unit)/run.sh &&) true
 
 # OWN CHECKS

@@ -68,13 +68,16 @@ release-eco: $(STAGE_DIR)/release_eco.odb
 else
 
 # THE ECO LEVEL FROM THE FROZEN ONE
-# The copy is made afresh and replaces the old one only where it differs.
+# The copy is made afresh and replaces the old one only where it differs. The
+# unit benches in it find the tool hooks, the model and the cases through links.
 .PHONY: eco-source eco-gds
 eco-source:
 	@rm -rf $(ECO_SOURCE).new
 	@mkdir -p $(ECO_SOURCE).new/tests
 	@cp -a rtl $(ECO_SOURCE).new/
 	@cp -a tests/unit tests/models $(ECO_SOURCE).new/tests/
+	@ln -s $(CURDIR)/tools $(CURDIR)/model $(ECO_SOURCE).new/
+	@ln -s $(CURDIR)/tests/cases $(ECO_SOURCE).new/tests/
 	patch -p1 -s -d $(ECO_SOURCE).new < $(ECO_PATCH)
 	@if diff -r -q $(ECO_SOURCE).new $(ECO_SOURCE) > /dev/null 2>&1; then rm -rf $(ECO_SOURCE).new; \
 	  else rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && echo "eco: sources patched"; fi

@@ -9,3 +9,7 @@ lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'iovss'
 lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'vdd'"
 lint_off -rule PINMISSING -file "*rtl/bowsprit.sv" -match "*missing pin: 'vss'"
 lint_off -rule DECLFILENAME -file "*tests/models/*"
+
+// the drain chain's last stage takes no neighbour; the select past the end
+// sits in the branch that the constant test on k leaves out
+lint_off -rule SELRANGE -file "*rtl/correlator_array.sv" -match "*Selection index out of range*"

@@ -72,7 +72,9 @@ for config in "${configs[@]}"; do
 
   log="$build/verilator_$tag.log"
   obj="$build/verilator_$tag"
-  if verilator --binary --timing --timescale 1ns/1ps -j 2 \
+  # SELRANGE: the drain chain's select past the last phase sits in a branch
+  # that a constant test leaves out, below 32 phases
+  if verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-SELRANGE \
        --top-module search_datapath_tb -F "$here/files.f" -Mdir "$obj" -o tb "${params[@]}" \
        > "$log" 2>&1; then
     "$obj/tb" +verilator+error+limit+20 +partials_dump="$build/partials_$tag.txt" > "$log.run" 2>&1
