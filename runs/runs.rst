@@ -106,3 +106,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 0 (drc pass)
      - 1.36 (52.4%)
+   * - release-1.1-levels (frozen design and ECO as two levels; make signoff SIGNOFF PASS at both)
+     - 8455f32
+     - GDS, sealed and filled, both levels
+     - +1.243 (1.0), +1.225 (1.1)
+     - 0
+     - +0.086, +0.090 (fast)
+     - 0
+     - 0 (drc pass)
+     - 1.34, 1.36
