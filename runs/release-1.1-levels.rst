@@ -183,7 +183,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty home folder passed in 16 min 45 s on
-``4569a2d`` with the machine otherwise idle, and in 24 min on ``6983adc`` while two layout
+``4569a2d`` with a first text of this record on top and the machine otherwise idle, and in 24 min on ``6983adc`` while two layout
 runs shared it (35 min before the parts ran side by side). Its
 function checks of release 1.1 pass on the copy, with the same mutant draw and
 survivors as before (83.3% of the 30 by the design's bench alone). Those of the frozen
