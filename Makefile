@@ -338,11 +338,16 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-parts signoff-function model-check unit-tests unit-tests-eco eco-ci eco-ci-level equiv-synth
 
-# The parts share no files, so they run side by side.
+# The frozen design's parts share no files, so they run side by side. Release
+# 1.1's function checks follow alone: the proof that its mutant 2 changes no
+# output was decided in the earlier runs on record, but ran out of the check's
+# time limit once while a layout build shared the machine, and the mutant then
+# survived.
 ci: tools-present model-check
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-parts
+	$(MAKE) --no-print-directory eco-ci
 
-ci-parts: signoff-function flow-ci own-checks own-checks-bad eco-ci
+ci-parts: signoff-function flow-ci own-checks own-checks-bad
 
 # Release 1.1 in CI: the function checks on the patched copy, and its
 # synthesis proved equal to that copy. Its constraints are the frozen
