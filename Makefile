@@ -339,10 +339,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-parts signoff-function model-check unit-tests unit-tests-eco eco-ci eco-ci-level equiv-synth
 
 # The frozen design's parts share no files, so they run side by side. Release
-# 1.1's function checks follow alone: the proof that its mutant 2 changes no
-# output was decided in the earlier runs on record, but ran out of the check's
-# time limit once while a layout build shared the machine, and the mutant then
-# survived.
+# 1.1's function checks follow alone: the analysis that replaces its mutant 2
+# (a proof, or sign-off's rule for RAM pins) ended within its CPU limit in the
+# earlier runs on record and on an idle machine, but ran out of it in two runs
+# that shared the machine with layout work, and the mutant then survived.
 ci: tools-present model-check
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-parts
 	$(MAKE) --no-print-directory eco-ci

@@ -115,3 +115,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 0
      - 0 (drc pass)
      - 1.34, 1.36
+   * - release-1.1-clean (clean checkout on a new machine; make signoff SIGNOFF FAIL at both levels: netlist simulation time-out, and release 1.1's mutant 2 undecided)
+     - 7663d87
+     - GDS, sealed and filled, both levels, byte-identical to 8455f32's
+     - slack check passed; figures not read (same layout as the row above)
+     - 
+     - 
+     - 
+     - 0 (drc pass)
+     - not read (same layout)
