@@ -1,9 +1,6 @@
 include = ["signoff/bowsprit.limits.toml", "signoff/bowsprit-common.toml"]
 design = "eco/design.json"
-# The final netlist's workload run takes about an hour in sign-off's netlist
-# simulation on the present machine, beyond the 20 minutes that patience 3
-# gave there (runs/release-1.1-clean.rst). patience multiplies the time-outs.
-patience = 12
+patience = 3
 
 # RELEASE 1.1
 # A functional ECO on the finished layout of the frozen design, built in
