@@ -240,6 +240,9 @@ CI
    * - ``0eb1ede`` (``patience = 3``), ``make eco-ci`` alone
      - nothing
      - FAIL: the mutant check, 83.3% with mutant 2 undecided, in 1,212 s
+   * - ``6bf626b`` (release 1.1's mutant check skipped in CI)
+     - nothing
+     - PASS in 21 min 35 s; the frozen design's mutant check passed
 
 ``a9fee85`` ran release 1.1's function checks after the frozen design's parts rather
 than beside them, so that no other part shared the machine while its mutants were
