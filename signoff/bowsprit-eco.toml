@@ -1,6 +1,6 @@
 include = ["signoff/bowsprit.limits.toml", "signoff/bowsprit-common.toml"]
 design = "eco/design.json"
-patience = 3
+patience = 15
 
 # RELEASE 1.1
 # A functional ECO on the finished layout of the frozen design, built in

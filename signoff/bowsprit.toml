@@ -1,6 +1,6 @@
 include = ["signoff/bowsprit.limits.toml", "signoff/bowsprit-common.toml"]
 design = "design.json"
-patience = 3
+patience = 15
 
 # RELEASE 1.0
 # The frozen design, built in build/flow from this checkout's RTL and scripts.
