@@ -344,20 +344,17 @@ ci: tools-present model-check
 
 ci-parts: signoff-function flow-ci own-checks own-checks-bad eco-ci
 
-# Release 1.1 in CI: the function checks on the patched copy but its mutant
-# check, and its synthesis proved equal to that copy. Its constraints are the
-# frozen design's files, which the early sign-off holds on the placed frozen
-# design. The synthesized netlist has no scan yet, so four scan exceptions
-# would match no path there.
-# CI SKIPS RELEASE 1.1'S MUTANT CHECK. Its verdict on the present machine
-# turns on whether sign-off's analysis of mutant 2 ends within a fixed CPU
-# limit that patience does not raise: it failed in four of five runs there and
-# passed in one (runs/release-1.1-clean.rst). make signoff still runs it.
-ECO_CI_CHECKS = lock,design,bench,coverage
+# Release 1.1 in CI: the function checks on the patched copy, its synthesis
+# proved equal to that copy, and the mutant proofs on its RTL. Its constraints
+# are the frozen design's files, which the early sign-off holds on the placed
+# frozen design. The synthesized netlist has no scan yet, so four scan
+# exceptions would match no path there. Its mutant check can end OPEN under
+# the pending row of signoff/pending (the proofs' fixed CPU limit).
+ECO_CI_CHECKS = $(SIGNOFF_CI_CHECKS)
 eco-ci: eco-source
 	$(MAKE) --no-print-directory LEVEL=eco SIGNOFF_CI_CHECKS=$(ECO_CI_CHECKS) eco-ci-level
 
-eco-ci-level: signoff-function equiv-synth
+eco-ci-level: signoff-function equiv-synth check-mutant-proofs
 
 equiv-synth: $(NETLIST)
 	@mkdir -p $(BUILD)
@@ -384,14 +381,15 @@ unit-tests-eco: eco-source
 # Scan shift through every chain, a four-state reset run and the share of
 # gated flops; each -bad target passes only when its check fails.
 
-.PHONY: own-checks-level own-checks own-checks-bad check-scan check-xprop check-gating check-scan-bad check-xprop-bad check-gating-bad
+.PHONY: own-checks-level own-checks own-checks-bad check-scan check-xprop check-gating check-scan-bad check-xprop-bad check-gating-bad \
+  check-mutant-proofs check-mutant-proofs-bad
 
-own-checks: check-scan check-xprop check-gating
+own-checks: check-scan check-xprop check-gating check-mutant-proofs
 
 # The checks that make signoff runs after sign-off on a level, on their own.
 own-checks-level:
 	$(MAKE) --no-print-directory $(LEVEL_CHECKS) $(LEVEL_SETTINGS)
-own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad
+own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad check-mutant-proofs-bad
 
 # CI checks the stitched placement and the synthesized netlist; make signoff
 # gives the final netlist to all three.
@@ -409,6 +407,24 @@ check-xprop: $(NETLIST)
 
 check-gating: $(NETLIST)
 	$(PYTHON) checks/clock_gating.py $(CHECK_NETLIST) --work $(CHECKS)/clock_gating
+
+# Proofs that survivors of sign-off's mutant check change no output, on the
+# level's RTL (checks/mutant_proofs.toml). The bad table holds a mutant that
+# does change an output, the same never-reset mutant compared without the
+# qualifier that the core reads it under, and a false fact of the core.
+MUTANT_PROOF_RUN = $(PYTHON) checks/mutant_proofs.py --source $(or $(SOURCE),.) $(addprefix --lib ,$(SLOW_LIBS))
+
+check-mutant-proofs:
+	$(MUTANT_PROOF_RUN) checks/mutant_proofs.toml --work $(CHECKS)/mutant_proofs
+
+check-mutant-proofs-bad:
+	@mkdir -p $(CHECKS)/bad
+	! $(MUTANT_PROOF_RUN) tests/checks/mutant_proofs_bad.toml --work $(CHECKS)/mutant_proofs_bad \
+	  > $(CHECKS)/bad/mutant_proofs.log
+	cat $(CHECKS)/bad/mutant_proofs.log
+	grep -q "^FAIL  proof bad 2: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
+	grep -q "^FAIL  proof bad 32: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
+	grep -q "^FAIL  fact bad 12: u_fft16.job_phases is not the constant 23" $(CHECKS)/bad/mutant_proofs.log
 
 check-scan-bad: $(STAGE_DIR)/8_detail.odb
 	@mkdir -p $(CHECKS)/bad
