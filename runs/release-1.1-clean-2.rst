@@ -53,6 +53,36 @@ synthesis of the patched copy, as the earlier clean run and the levels record:
 
 The layout picture ``runs/layout.png`` therefore still shows release 1.1.
 
+Sign-off of the frozen design
+-----------------------------
+
+``make signoff-level``, the frozen design's half of ``make signoff`` (release 1.0's RTL
+and layout), ended SIGNOFF PASS at 12:00, 5 h after its start:
+
+.. code-block:: text
+
+    PASS  lock, design, size, structure, placement, antenna, equiv, crossings, coverage,
+          grid, parasitics, electrical, slack, corners                      (by 3573 s)
+    PASS  bench        14 of 14 items passed, 5560 s
+            note: the runs took 64 s in all; over 40 s makes gatesim and mutants slow
+    PASS  constrained, clocks, sdc, exceptions                              (5895 s)
+    PASS  drc, routing, macros, lvs                                         (by 7643 s)
+    PASS  gatesim      18 of 18 items passed, 10325 s
+    PASS  mutants      2 of 2 items passed, 11527 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    PASS  rtl          7 of 7 items passed, 11974 s
+            note: not a full proof: 108 of 38643 compare points rest on 20000 random cycles
+    PASS  power        4 of 4 items passed, 17632 s
+    PASS  ir           2 of 2 items passed, 17949 s
+    PASS  goals        2 of 2 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bowsprit: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It is the first SIGNOFF PASS on this machine. Its power check's activity simulation of
+the workload on the final netlist ran about 2 hours (09:51 to 11:55), and release 1.1's
+6,785 s.
+
 Sign-off of release 1.1
 -----------------------
 

@@ -124,7 +124,7 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 
      - 0 (drc pass)
      - not read (same layout)
-   * - release-1.1-clean-2 (clean checkout, patience 15, pending row for release 1.1's mutant item; gatesim passes at both levels; release 1.1 SIGNOFF FAIL on the rtl check's second reading, mutants open)
+   * - release-1.1-clean-2 (clean checkout, patience 15, pending row for release 1.1's mutant item; frozen design SIGNOFF PASS; release 1.1 SIGNOFF FAIL on the rtl check's second reading, which passes alone, mutants open)
      - 94e6b09 (build), 760446e (sign-off)
      - GDS, sealed and filled, both levels, byte-identical to 8455f32's
      - slack check passed; record check 22 of 22 within 2% (release 1.1)
