@@ -417,7 +417,11 @@ Open items
 
 Sign-off on the release 1.1 layout ends SIGNOFF PASS in ``make signoff`` and SIGNOFF FAIL
 in the release run, on the mutant check alone: a release counts only the design's own
-bench, which catches 25 of 30 mutants against 26 (``runs/release-1.1.rst``). These
+bench, which catches 25 of 30 mutants against 26 (``runs/release-1.1.rst``). On the
+slower machine of ``runs/release-1.1-clean-2.rst``, release 1.1's mutant item stands
+open under a pending row with a ``tool:`` reason (sign-off's proofs run under a fixed
+CPU limit; the project's own proofs show mutants 2, 12 and 32 equivalent), and its rtl
+check failed inside ``make signoff`` and passed when run alone on the same build. These
 points remain for integration and test:
 
 * The chip holds 53,745 logic cells by sign-off's count. That is above the
