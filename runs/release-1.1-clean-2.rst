@@ -221,3 +221,39 @@ min 31 s. The frozen design's function checks ended SIGNOFF PARTIAL with 5 passe
 release 1.1's ended SIGNOFF PARTIAL with 4 passed and the mutant item open (mutant 2
 undecided again); the mutant proofs passed on both levels' RTL and failed on the bad
 table as they must.
+
+Own checks
+----------
+
+``make signoff`` stops a level after a failing verdict, so release 1.1's own checks ran
+as ``make LEVEL=eco own-checks-level`` on the same build from 11:21. The frozen design's
+ran inside ``make signoff`` after its SIGNOFF PASS, from 12:00. Both levels' power
+checks were still simulating their workloads when this record was last committed
+(12:57); every own check of release 1.1 before the power check in make's order passed:
+
+.. code-block:: text
+
+    scan_shift PASS 4 chains, 2971/2972/2972/2972 flops, 0 of 209352 macro-port edges enabled, 152 s
+    xprop PASS 0 unknown or wrong in 2935 samples over 25 us, 3 s
+    clock_gating PASS 97.4% of 11954 flops gated
+    mutant_proofs PASS: 8 items, 0 problems
+    floorplan check: pass
+    insertion: PASS  (750 registers, largest 1.676 ns, mean 1.627 ns)
+    census: func 21 exceptions, 1 register path inside one clock; census bad case found
+    capture and shift reset reports written (slow and fast)
+    views written (typ, slow, fast); read-back: LEF and the three Liberty views hold the 36 ports
+    bad case pinout: the altered table is found
+    bad case read-back: the renamed port is found
+
+Release 1.1's power check, its scan-hold bad case and the spare report come after in
+make's order and had not ended. The frozen design's own checks print when their make
+target ends and had not.
+
+Not run
+-------
+
+* ``signoff run --release`` on this build: not run. It would take about five more hours
+  on this machine, and it cannot end SIGNOFF PASS for release 1.1 while its mutant item
+  is open; at a release the design's bench alone catches 24 or 25 of 30 (bar 26).
+* ``make signoff`` with the two levels one after the other, which would keep the
+  machine's load lower during release 1.1's rtl check.
