@@ -245,9 +245,23 @@ checks were still simulating their workloads when this record was last committed
     bad case pinout: the altered table is found
     bad case read-back: the renamed port is found
 
-Release 1.1's power check, its scan-hold bad case and the spare report come after in
-make's order and had not ended. The frozen design's own checks print when their make
-target ends and had not.
+Release 1.1's remaining own checks then ended too, and ``make LEVEL=eco
+own-checks-level`` exited 0 at 13:21 after 2 h 00 min:
+
+.. code-block:: text
+
+    power PASS idle standard cells 3.295 mW = 6.6% of full load 49.904 mW (limit 15%), 0 macros enabled
+    power PASS tracking alone 13.113 mW = 26.28% of full load 49.904 mW (limit 30%), 1 macros enabled
+    power PASS BIST phase4 (u_acc0, u_acc1) 40.216 mW = 80.59% of full load 49.904 mW (limit 100%), the highest of 5 march phases
+    power info: scan shift at 20 MHz 42.894 mW = 86.0% of full load, no budget
+    power PASS 3 budgets, 6414 s
+    scan-hold bad case (release 1.0's netlist): 80718 enabled macro-port edges of 209352 in shift, FAIL as it must
+    spare: cells 814, groups 74, ungrouped 0
+
+These equal the figures of the levels record. The frozen design's own checks had
+passed every step up to its power check (its output shows the census, capture, shift
+reset, views, read-back and both bad cases), which was still simulating at 13:24, when
+this record was last committed.
 
 Not run
 -------
