@@ -1,30 +1,18 @@
 DESIGN_TOP = bowsprit
 PYTHON    ?= python3
 
-# LEVELS
-# The frozen design is release 1.0: the RTL and scripts of this checkout,
-# built in build/flow. Release 1.1 is a functional ECO on its finished
-# database, built in build/eco from a copy of the sources with the patch in
-# eco/ applied (flow/release.mk).
-LEVEL ?= frozen
-ifeq ($(LEVEL),eco)
-SOURCE = build/eco/src/
-BUILD  = build/eco/flow
-CHECKS = build/eco/checks
-CONFIG = signoff/$(DESIGN_TOP)-eco.toml
-FINAL_STAGE = release_eco
-INSERTION_STAGE = release_eco
-MACRO_SHIFT_HOLD = 1
-export MACRO_SHIFT_HOLD
-SCAN_OPTIONS = --macro-hold
-else
+# BUILD
+# One level: the RTL and scripts of this checkout, built in build/flow.
 SOURCE =
 BUILD  = build/flow
 CHECKS = build/checks
 CONFIG = signoff/$(DESIGN_TOP).toml
 FINAL_STAGE = eco
 INSERTION_STAGE = 12_finish
-endif
+# Every memory's enables are held off while the scan chains shift.
+MACRO_SHIFT_HOLD = 1
+export MACRO_SHIFT_HOLD
+SCAN_OPTIONS = --macro-hold
 SYNTH_DIR = $(BUILD)/synth
 STAGE_DIR = $(BUILD)/stages
 # Sign-off's folder of the level, whose parasitics the routed reports read.
@@ -327,7 +315,6 @@ clean:
 
 -include flow/route.mk
 -include flow/views.mk
--include flow/release.mk
 -include flow/spares.mk
 
 # CONTINUOUS INTEGRATION
@@ -336,26 +323,15 @@ clean:
 SIGNOFF_CI_OUT = $(patsubst %/flow,%,$(BUILD))/signoff/ci-function
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-parts signoff-function model-check unit-tests unit-tests-eco eco-ci eco-ci-level equiv-synth
+.PHONY: ci ci-parts signoff-function model-check unit-tests equiv-synth
 
 # The parts share no files, so they run side by side.
 ci: tools-present model-check
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci-parts
 
-ci-parts: signoff-function flow-ci own-checks own-checks-bad eco-ci
+ci-parts: signoff-function flow-ci own-checks own-checks-bad
 
-# Release 1.1 in CI: the function checks on the patched copy, its synthesis
-# proved equal to that copy, and the mutant proofs on its RTL. Its constraints
-# are the frozen design's files, which the early sign-off holds on the placed
-# frozen design. The synthesized netlist has no scan yet, so four scan
-# exceptions would match no path there. Its mutant check can end OPEN under
-# the pending row of signoff/pending (the proofs' fixed CPU limit).
-ECO_CI_CHECKS = $(SIGNOFF_CI_CHECKS)
-eco-ci: eco-source
-	$(MAKE) --no-print-directory LEVEL=eco SIGNOFF_CI_CHECKS=$(ECO_CI_CHECKS) eco-ci-level
-
-eco-ci-level: signoff-function equiv-synth check-mutant-proofs
-
+# The synthesized netlist proved equal to the RTL.
 equiv-synth: $(NETLIST)
 	@mkdir -p $(BUILD)
 	$(EQUIV_RUN) "$$(realpath $(BUILD))/equiv_synth" $(NETLIST) $(SYNTH_DIR)/hints
@@ -371,11 +347,6 @@ UNIT_TESTS = host searchA searchB track
 unit-tests:
 	bash tests/unit/host/lint.sh
 	$(foreach unit,$(UNIT_TESTS),bash tests/unit/$(unit)/run.sh &&) true
-
-# The same on the patched copy of release 1.1, whose host test has its ports.
-unit-tests-eco: eco-source
-	bash $(ECO_SOURCE)/tests/unit/host/lint.sh
-	$(foreach unit,$(UNIT_TESTS),bash $(ECO_SOURCE)/tests/unit/$(unit)/run.sh &&) true
 
 # OWN CHECKS
 # Scan shift through every chain, a four-state reset run and the share of
@@ -431,15 +402,14 @@ check-scan-bad: $(STAGE_DIR)/8_detail.odb
 	$(PYTHON) tests/checks/break_scan_link.py $(STAGE_DIR)/8_detail.v $(STAGE_DIR)/scan_chains.txt $(CHECKS)/bad/scan.v
 	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan.v --chains $(STAGE_DIR)/scan_chains.txt --work $(CHECKS)/scan_shift_bad
 
-# The release 1.0 netlist drives its macro enables from the shifting flops,
-# so the scan shift check of release 1.1 must fail on it for that reason alone.
-RELEASE_1_0_NETLIST ?= $(BASE_STAGES)/final.v
-
+# A copy of the final netlist with one memory enable tied high, which the scan
+# shift check must find enabled at its shift edges.
 .PHONY: check-scan-hold-bad
 
-check-scan-hold-bad: $(RELEASE_1_0_NETLIST)
+check-scan-hold-bad: $(STAGE_DIR)/final.v
 	@mkdir -p $(CHECKS)/bad
-	! $(PYTHON) checks/scan_shift.py $(RELEASE_1_0_NETLIST) --work $(CHECKS)/scan_hold_bad --macro-hold \
+	$(PYTHON) tests/checks/tie_macro_enable.py $(STAGE_DIR)/final.v $(CHECKS)/bad/scan_hold.v u_core.u_code.u_macro A_MEN
+	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan_hold.v --work $(CHECKS)/scan_hold_bad --macro-hold \
 	  > $(CHECKS)/bad/scan_hold.log
 	grep "^scan-hold:\|^scan_shift FAIL" $(CHECKS)/bad/scan_hold.log
 	grep -q "macro enables high in shift" $(CHECKS)/bad/scan_hold.log

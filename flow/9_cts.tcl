@@ -4,6 +4,22 @@ source flow/constraints.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# SPARE CELLS
+# Each group's cells start at its point and are legalized into the free
+# sites nearest to it. The spares and the IDCODE version's tie cells are
+# kept from every later repair.
+set db [ord::get_db]
+proc spare_place {cell x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu - 1.89 * $dbu)}]
+  $cell setPlacementStatus PLACED
+}
+source $::env(SPARE_PLAN)
+global_connect
+detailed_placement
+set_dont_touch [get_cells {spare_* *u_version*}]
+puts "cts: [llength $spare_cells] spare cells placed, [llength [get_cells {spare_* *u_version*}]] spare and version cells kept"
+
 proc centre_of {instances} {
   set x 0
   set y 0

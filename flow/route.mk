@@ -89,6 +89,25 @@ $(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).stamp $(PREVIOUS_$(1))
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_rule,$(stage))))
 
+# SPARE CELLS
+# Groups of spare cells on a grid of 10 by 10 over the rows of the placed
+# layout; a point on a macro moves to the nearest row and is dropped within
+# 180 um of a group already placed. A row point still over 185 um from every
+# group gets one of its own, so that the legaliser's moves stay inside the
+# 200 um that the spare report checks. The clock tree stage places them
+# before it builds the trees, and they are kept through every later stage.
+SPARE_GRID   = 10
+SPARE_MERGE  = 180
+SPARE_TARGET = 185
+SPARE_PLAN   = $(STAGE_DIR)/spares.tcl
+export SPARE_PLAN
+$(SPARE_PLAN): $(STAGE_DIR)/8_detail.def flow/spare_plan.py flow/route.mk
+	$(PYTHON) flow/spare_plan.py --def $(STAGE_DIR)/8_detail.def --grid $(SPARE_GRID) --merge-um $(SPARE_MERGE) \
+	  --target-um $(SPARE_TARGET) --tcl $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+STAMP_INPUTS_9_cts += $(SPARE_PLAN)
+$(STAGE_DIR)/9_cts.stamp: $(SPARE_PLAN)
+
 # FINAL VIEWS
 # The DEF and netlist of the last round: the ECO round of the frozen design,
 # or the functional ECO of release 1.1 (flow/release.mk).
@@ -151,32 +170,16 @@ route-picture: $(STAGE_DIR)/final.def
 # must commit. make signoff runs the frozen design and release 1.1 side by
 # side, each in its own folder and at its own core count.
 SIGNOFF_OUT    = $(patsubst %/flow,%,$(BUILD))/signoff/full
-SIGNOFF_CORES  = 7
+SIGNOFF_CORES  = 14
 SIGNOFF_RECORD ?=
 LEVEL_CHECKS   = own-checks check-floorplan check-insertion census census-bad capture-routed shift-reset \
-  views views-readback pinout-bad views-readback-bad check-power
+  views views-readback pinout-bad views-readback-bad check-power check-scan-hold-bad spare-report spare-report-bad
 LEVEL_SETTINGS = SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
 
-# Release 1.1 keeps release 1.0's floorplan (sign-off's frozen check), so its
-# floorplan check reads the placed layout of the frozen design.
-ifeq ($(LEVEL),eco)
-LEVEL_CHECKS   += check-scan-hold-bad spare-report spare-report-bad
-LEVEL_SETTINGS += SCAN_CHAINS_LIST=$(STAGE_DIR)/release_scan_chains.txt FLOORPLAN_DEF=$(BASE_STAGES)/8_detail.def \
-  RELEASE_1_0_NETLIST=$(BASE_STAGES)/final.v
-endif
-
-.PHONY: signoff signoff-level signoff-eco
-signoff-level: $(STAGE_DIR)/final.gds
+.PHONY: signoff
+signoff: $(STAGE_DIR)/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory $(LEVEL_CHECKS) $(LEVEL_SETTINGS)
-
-ifneq ($(LEVEL),eco)
-signoff-eco: eco-gds
-	$(MAKE) --no-print-directory LEVEL=eco signoff-level
-
-signoff: $(STAGE_DIR)/final.gds eco-gds
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-level signoff-eco
-endif
 
 # POWER
 # Each workload's power on the final netlist with extracted parasitics, and

@@ -1,14 +1,10 @@
 # SPARE CELLS
 # Count, reach and utilization of the spare cells in the final layout. The
 # bad target passes only when a limit of 1 um stops the report on distance
-# alone. Only release 1.1 has spares.
-ifeq ($(LEVEL),eco)
+# alone.
 SPARE_PATTERN  = *spare*
-# The specification asks for about 200 um. The channel between u_part0 and
-# u_part1 is full of release 1.0's cells, with no free run of the 13.92 um of
-# a flip-flop, so the flip-flop and the mux nearest to its middle stand at its
-# ends, about 222 um away.
-SPARE_LIMIT_UM = 225
+# The specification asks for about 200 um.
+SPARE_LIMIT_UM = 200
 SPARE_REPORT   = $(PYTHON) flow/spare_report.py --def $(STAGE_DIR)/final.def --pattern '$(SPARE_PATTERN)' \
   --lef $(PAD_LEF) $(MACRO_LEF)
 SPARE_BAD_LOG  = $(BUILD)/spares_bad.log
@@ -25,5 +21,3 @@ spare-report-bad: $(STAGE_DIR)/final.def
 	@if ! grep -q '^FAIL distance: ' $(SPARE_BAD_LOG) || grep '^FAIL' $(SPARE_BAD_LOG) | grep -qv '^FAIL distance: '; then \
 	  echo "spare report bad case: failed for another reason"; grep '^FAIL' $(SPARE_BAD_LOG); exit 1; fi
 	@grep '^FAIL distance: ' $(SPARE_BAD_LOG)
-
-endif

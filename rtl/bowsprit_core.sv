@@ -29,6 +29,11 @@ module bowsprit_core #(
   // The chains are stitched after synthesis.
   assign scan_out = 4'd0;
 
+  // SCAN SHIFT
+  // High while the chains shift; the memory wrappers hold their enables off.
+  logic shift_hold;
+  assign shift_hold = test_mode & scan_en;
+
   // RESETS
   logic clk_rst_n;
   logic sample_rst_n;
@@ -921,6 +926,7 @@ module bowsprit_core #(
 
   sram_512x64 u_snap0 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(snap_men[0] & functional),
     .wen(snap_wen[0]),
     .ren(snap_ren[0]),
@@ -937,6 +943,7 @@ module bowsprit_core #(
 
   sram_512x64 u_snap1 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(snap_men[1] & functional),
     .wen(snap_wen[1]),
     .ren(snap_ren[1]),
@@ -953,6 +960,7 @@ module bowsprit_core #(
 
   sram_512x64 u_snap2 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(snap_men[2] & functional),
     .wen(snap_wen[2]),
     .ren(snap_ren[2]),
@@ -969,6 +977,7 @@ module bowsprit_core #(
 
   sram_512x64 u_snap3 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(snap_men[3] & functional),
     .wen(snap_wen[3]),
     .ren(snap_ren[3]),
@@ -985,6 +994,7 @@ module bowsprit_core #(
 
   sram_256x32 u_code (
     .clk(code_clk),
+    .shift_hold(shift_hold),
     .men(code_men & functional),
     .wen(code_wen),
     .ren(code_ren),
@@ -1001,6 +1011,7 @@ module bowsprit_core #(
 
   sram_512x32 u_part0 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(part0_men & functional),
     .wen(part0_wen),
     .ren(part0_ren),
@@ -1017,6 +1028,7 @@ module bowsprit_core #(
 
   sram_512x32 u_part1 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(part1_men & functional),
     .wen(part1_wen),
     .ren(part1_ren),
@@ -1033,6 +1045,7 @@ module bowsprit_core #(
 
   sram_512x64 u_acc0 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(acc_men[0] & functional),
     .wen(acc_wen[0]),
     .ren(acc_ren[0]),
@@ -1049,6 +1062,7 @@ module bowsprit_core #(
 
   sram_512x64 u_acc1 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(acc_men[1] & functional),
     .wen(acc_wen[1]),
     .ren(acc_ren[1]),
@@ -1065,6 +1079,7 @@ module bowsprit_core #(
 
   sram_512x64 u_acc2 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(acc_men[2] & functional),
     .wen(acc_wen[2]),
     .ren(acc_ren[2]),
@@ -1081,6 +1096,7 @@ module bowsprit_core #(
 
   sram_512x64 u_acc3 (
     .clk(search_clk),
+    .shift_hold(shift_hold),
     .men(acc_men[3] & functional),
     .wen(acc_wen[3]),
     .ren(acc_ren[3]),

@@ -2,6 +2,7 @@ rtl/bowsprit_pkg.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
+rtl/idcode_version.sv
 rtl/sram_512x64.sv
 rtl/sram_512x32.sv
 rtl/sram_256x32.sv

@@ -153,6 +153,15 @@ module jtag_tap
     end
   end
 
+  // IDCODE VERSION
+  // Bits 31 to 28 of IDCODE come from tie cells that a metal-only revision
+  // can reconnect; the other bits are the package's constant.
+  logic [3:0] idcode_version_bits;
+
+  (* dont_touch = "true" *) idcode_version #(.VALUE(JTAG_IDCODE[31:28])) u_version (
+    .version(idcode_version_bits)
+  );
+
   // DATA REGISTERS
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -161,7 +170,7 @@ module jtag_tap
       case (state)
         CAPTURE_DR: begin
           if (select_idcode) begin
-            dr_shift <= JTAG_IDCODE;
+            dr_shift <= {idcode_version_bits, JTAG_IDCODE[27:0]};
           end else if (select_mbist) begin
             dr_shift <= {19'd0, bist_pass, bist_running, bist_done_seen};
           end else begin

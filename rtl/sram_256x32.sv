@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM with a registered read port and the BIST port.
 module sram_256x32 (
   input  logic        clk,
+  input  logic        shift_hold,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -17,11 +18,18 @@ module sram_256x32 (
 
   logic [31:0] macro_dout;
 
+  // SCAN SHIFT HOLD
+  // While the chains shift (test_mode and scan_en both high), every enable
+  // of the macro, functional and BIST, is held inactive, so that the
+  // shifting flops that drive them do not access the array.
+  logic hold_n;
+  assign hold_n = ~shift_hold;
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(men),
-    .A_WEN(wen),
-    .A_REN(ren),
+    .A_MEN(men & hold_n),
+    .A_WEN(wen & hold_n),
+    .A_REN(ren & hold_n),
     .A_ADDR(addr),
     .A_DIN(din),
     .A_DLY(1'b1),
@@ -29,9 +37,9 @@ module sram_256x32 (
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_en),
-    .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist_wen),
-    .A_BIST_REN(bist_ren),
+    .A_BIST_MEN(bist_men & hold_n),
+    .A_BIST_WEN(bist_wen & hold_n),
+    .A_BIST_REN(bist_ren & hold_n),
     .A_BIST_ADDR(bist_addr),
     .A_BIST_DIN(bist_din),
     .A_BIST_BM({32{1'b1}})

@@ -11,6 +11,7 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   tests/models/sg13g2_pads.v
   tests/models/sg13g2_slgcp_1.v
+  tests/models/sg13g2_ties.v
   tests/models/sg13g2_mux2_1.v
 )
 for file in "${models[@]}" rtl/files.f tests/unit/host/lint.vlt; do

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 models=tests/models/sg13g2_slgcp_1.v
-for file in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$models"; do
+for file in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$models" tests/models/sg13g2_ties.v; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     exit 1
@@ -40,7 +40,8 @@ mbist_files=(-DFUNCTIONAL
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-  "$models" rtl/bowsprit_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv
+  "$models" tests/models/sg13g2_ties.v
+  rtl/bowsprit_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/idcode_version.sv
   rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/sram_256x32.sv rtl/jtag_tap.sv rtl/mbist.sv
   tests/unit/host/tb_jtag_mbist.sv --top tb_jtag_mbist)
 
