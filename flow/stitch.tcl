@@ -136,9 +136,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
-# Tie cells and buffers left without loads go.
+# Tie cells and buffers left without loads go, but for the IDCODE version's
+# tie cells, which a metal-only revision may connect.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {[string match *u_version* [$inst getName]]} continue
   set net [[lindex [$inst getITerms] [lsearch -exact [lmap t [$inst getITerms] {[$t getMTerm] getSigType}] SIGNAL]] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $inst

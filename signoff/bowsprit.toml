@@ -2,8 +2,7 @@ include = ["signoff/bowsprit.limits.toml", "signoff/bowsprit-common.toml"]
 design = "design.json"
 patience = 15
 
-# RELEASE 1.0
-# The frozen design, built in build/flow from this checkout's RTL and scripts.
+# The design, built in build/flow from this checkout's RTL and scripts.
 [vars]
 flow = "build/flow"
 
