@@ -409,7 +409,8 @@ check-scan-bad: $(STAGE_DIR)/8_detail.odb
 check-scan-hold-bad: $(STAGE_DIR)/final.v
 	@mkdir -p $(CHECKS)/bad
 	$(PYTHON) tests/checks/tie_macro_enable.py $(STAGE_DIR)/final.v $(CHECKS)/bad/scan_hold.v u_core.u_code.u_macro A_MEN
-	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan_hold.v --work $(CHECKS)/scan_hold_bad --macro-hold \
+	! $(PYTHON) checks/scan_shift.py $(CHECKS)/bad/scan_hold.v --chains $(STAGE_DIR)/scan_chains.txt \
+	  --work $(CHECKS)/scan_hold_bad --macro-hold \
 	  > $(CHECKS)/bad/scan_hold.log
 	grep "^scan-hold:\|^scan_shift FAIL" $(CHECKS)/bad/scan_hold.log
 	grep -q "macro enables high in shift" $(CHECKS)/bad/scan_hold.log
