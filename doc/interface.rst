@@ -155,7 +155,9 @@ falling edge), most significant bit first, up to 10 MHz. A frame starts when
      - next word at address + 1
 
 Words follow each other while ``spi_cs_n`` stays low, and the address increments after
-each word. A write takes effect when the last bit of its word has been sampled. A word
+each word, wrapping from 0xFFF to 0x000 of the same space. A write takes effect when the
+last bit of its word has been sampled. A read frame reads its first word at the last
+address bit and each later word when the word before it starts to shift out. A word
 cut short by ``spi_cs_n`` rising is discarded. ``spi_miso`` is 0 outside the status
 byte and the data of a read frame.
 
@@ -191,7 +193,7 @@ Spaces
      - read and write
    * - 1
      - replica memory
-     - word 0 to 255
+     - word 0 to 255, higher addresses alias word (address mod 256)
      - read and write
    * - 2
      - accumulation window
@@ -227,7 +229,7 @@ Registers are 32 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - W
      - 0
      - 0 ``START``, 1 ``ABORT``, 2 ``FE_RESET``, 3 ``MEM_LOST_CLEAR`` (each acts when
-       written as 1 and reads 0)
+       written as 1 and reads 0). ``ABORT`` with no search running does nothing.
    * - 0x02
      - ``STATUS``
      - R
@@ -298,7 +300,7 @@ Registers are 32 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - ``CODE_AID``
      - RW
      - 0
-     - 15:0
+     - 15:0, unsigned
    * - 0x10
      - ``LIST_C1``
      - R
@@ -421,7 +423,16 @@ Registers are 32 bits. Unlisted bits read 0 and ignore writes. Unlisted addresse
      - ``Pl``
 
 The dump registers of a channel (0x43 to 0x4A) change together, once a dump. A host
-reads ``CH_DUMPS`` before and after the others and repeats if it moved.
+reads ``CH_DUMPS`` before and after the others and repeats if it moved. The loop ends
+only when a dump period (``TRACK_L`` samples of 615 ns) is longer than the time from the
+first read of ``CH_DUMPS`` to the second, about 28.2 us at 10 MHz with the eight words in
+one frame and the second read in the next. Below ``TRACK_L`` 46 the loop cannot be
+relied on to end, and the words of one burst may come from different dumps.
+
+After a seed and until its first dump, ``CH_DUMPS`` reads 0, ``CH_FREQ``, ``CH_RATE``
+and ``CH_CODE`` hold the seed's ``F``, ``a`` and ``i``, and ``CH_PROMPT`` and the three
+powers read 0. They hold these values within 109 ``clk`` cycles of the ``spi_sck`` edge
+that samples the last bit of the ``CH_CTRL`` write, so any later frame reads them.
 
 Search settings (0x08 to 0x0F) may be written at any time. A search uses the values
 latched at its start, and a later write takes effect at the next start.
@@ -432,7 +443,7 @@ Seeding
 ``CH_CTRL.SEED`` arms channel ``c`` with the list entry and ``CH_START``. A seed is
 refused (``SEED_REJECTED``) while the list is not valid, the entry is empty or the BIST
 runs. A seed of a running channel restarts it. ``STOP`` stops the channel without an
-interrupt.
+interrupt. The channel then reads out of lock and keeps its dump registers.
 
 Interrupts
 ~~~~~~~~~~
@@ -451,7 +462,7 @@ Memory windows
      - Meets
      - Outcome
    * - replica write
-     - a search running (capture or passes)
+     - a search running (``SEARCH_BUSY``, through the last accumulation)
      - dropped, ``CODE_WRITE_REJECTED`` set
    * - replica write
      - channels tracking

@@ -297,7 +297,8 @@ Power and accumulation
 
 ``pw = Xr^2 + Xi^2`` (42-bit unsigned), ``v = min(pw >> POWER_SHIFT, 65535)``. The first
 dwell of a search writes ``v``. Later dwells write ``min(old + v, 65535)``. Any clipping
-in either step sets the sticky status bit ``SATURATED``.
+in either step sets the status bit ``SATURATED``, which stays set until the next accepted
+start.
 
 Accumulation memory ``u_acc[m]`` (``m`` 0 to 3) holds bins ``4m`` to ``4m + 3`` of one
 hypothesis in one 64-bit word at address ``{slice, h}`` (``h`` the hypothesis, 0 to 255),
@@ -323,7 +324,8 @@ Hypotheses
 Hypothesis ``h`` (0 to 255) is the replica phase ``p = (O + h) mod P``. With
 ``G = ceil(256 / N)`` groups, a dwell runs ``2 G`` passes, ``q = 0 .. 2G - 1``: slice
 ``q div G`` (slice 0 first) and group ``g = q mod G``, which covers hypotheses ``g N`` to
-``g N + N - 1``. Hypotheses of 256 and above are computed and dropped.
+``g N + N - 1``. Hypotheses of 256 and above are computed and dropped, and their
+clipping does not set ``SATURATED``.
 
 Dwells
 ~~~~~~
@@ -345,7 +347,9 @@ last FFT and accumulation.
 
 A front-end reset during a capture discards it. Untimed, the capture restarts with the
 first sample after the reset and latches a new ``C_d``. Timed, the search ends with
-``CAPTURE_LATE``, because its count has passed.
+``CAPTURE_LATE``, because its count has passed. A front-end reset before a timed dwell's
+first sample leaves the dwell waiting for its count, and the search ends late only if the
+reset dropped that sample.
 
 Every pass of dwell ``d`` uses, for slice ``s`` with frequency word ``F_s``, the shift
 
@@ -404,7 +408,8 @@ Seeding
 
 The host seeds channel ``c`` from list entry ``e`` with a start count ``Ns``. The seed
 uses the settings kept with the list and the current ``TRACK_L``, ``CODE_AID``,
-``FLL_SHIFT``, ``DLL_SHIFT`` and ``LOCK_THRESH``:
+``FLL_SHIFT``, ``DLL_SHIFT`` and ``LOCK_THRESH``, which the channel keeps until its next
+seed:
 
 * ``F = F_slice + k' B`` (32-bit modular), with ``k'`` the signed bin of the entry.
 * ``p = (O + h) mod P``, ``E = (Ns - C_1) mod 2^32``,
@@ -444,8 +449,8 @@ For a dump whose last sample has count ``M``:
   ``F = F + ((dot >= 0 ? cross : -cross) >>> FLL_SHIFT)``.
 * DLL: ``a = ((F CODE_AID) >>> 24) + ((Pe - Pl) >>> DLL_SHIFT)`` with the new ``F``.
 * Lock: the miss count is cleared when ``Pp >= LOCK_THRESH`` and otherwise counts up to
-  4. The channel is in lock while the count is below 4. The step from 3 to 4 raises
-  ``CH_LOST_LOCK`` for the channel.
+  4. The channel is in lock while it is armed or running and the count is below 4. The
+  step from 3 to 4 raises ``CH_LOST_LOCK`` for the channel.
 
 The new ``F`` and ``a`` are used from step 3 of the sample with count ``M + 4`` on.
 Samples ``M + 1`` to ``M + 3`` still advance with the old values. A channel out of lock
@@ -517,7 +522,8 @@ the request until the ``sample_clk`` side acknowledges that it has held the deci
 the AGC and the FIFO write side in reset for four ``sample_clk`` cycles. The FIFO read
 side is held in reset for the same time. The live count keeps running. Every channel is
 marked out of lock, ``CH_LOST_LOCK`` is raised for each channel that was in lock, and a
-capture in progress restarts.
+capture in progress restarts. A running channel keeps running and takes the next pushed
+sample as its next, so its code and carrier slip by the samples that the reset drops.
 ``STATUS.FE_RESET_BUSY`` reads 1 until the handshake ends.
 
 No port accepts a transfer while the logic behind it is in reset: SPI frames are
