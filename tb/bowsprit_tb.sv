@@ -1214,6 +1214,7 @@ module bowsprit_tb;
     seeds_during_next_search();
     late_seeds();
     reseeds_over_pending_dumps();
+    seeds_across_list_swap();
   endtask
 
   // DIRECTED SEEDS
@@ -1392,6 +1393,204 @@ module bowsprit_tb;
     expect_bits("STATUS after the channels stopped", value, 32'hFF01, 32'h0);
     service_irq(value);
     expect_bits("IRQ_STATUS after the seeds over pending dumps", value, ~CH_LOST_LOCK, 32'h0);
+  endtask
+
+  // LIST SWAP SEEDS
+  // Searches with alternating settings follow each other, and in each one the SPI frame
+  // of a seed ends near the end of the search. Offset 0 is the cycle in which IRQ_STATUS
+  // first holds SEARCH_DONE, the one that ends with the rise of irq. The frame's last
+  // rising spi_sck edge is aimed at each cycle from offset -10 to 1, and the seed must
+  // come wholly from the old list or wholly from the new one.
+  localparam int SWAP_FIRST = -10;
+  localparam int SWAP_LAST = 1;
+  localparam int SWAP_SEARCHES = 16;
+
+  function automatic list_settings_t swap_settings(input int set);
+    list_settings_t kept;
+    kept.length = set ? 32'd112 : 32'd120;
+    kept.period = set ? 32'd768 : 32'd1024;
+    kept.offset = set ? 32'd611 : 32'd37;
+    kept.freq0 = set ? 32'hFE80_0000 : 32'h0150_0000;
+    kept.freq1 = set ? 32'h0520_0000 : 32'h0310_0000;
+    kept.c1 = 32'h0;
+    return kept;
+  endfunction
+
+  // Cycles from the rise of irq for CAPTURE_DONE to that for SEARCH_DONE, until a search
+  // of the setting has measured them: 22 passes of 4 L cycles at NUM_PHASES = 24, and 451
+  // cycles of fill and of the last FFT and accumulation, as measured at L = 112.
+  function automatic longint swap_cycles_guess(input logic [31:0] length);
+    return 22 * 4 * longint'(length) + 451;
+  endfunction
+
+  function automatic bit same_seed(input seed_t a, input seed_t b);
+    return a.freq === b.freq && a.rate === b.rate && a.index === b.index;
+  endfunction
+
+  task automatic seeds_across_list_swap();
+    list_settings_t old_kept;
+    list_settings_t new_kept;
+    logic [31:0]    old_hyp [0:7];
+    logic [31:0]    new_hyp [0:7];
+    seed_t          old_seed;
+    seed_t          new_seed;
+    seed_t          mixed_seed;
+    seed_t          seen;
+    logic [31:0]    capture_at;
+    logic [31:0]    start;
+    longint         cycles [0:1];
+    longint         capture_edge;
+    realtime        capture_time;
+    realtime        start_time;
+    longint         aim_edge;
+    longint         last_edge;
+    realtime        last_phase;
+    realtime        period;
+    realtime        wait_ns;
+    int             set;
+    int             entry;
+    int             target;
+    int             offset;
+    int             searches;
+    bit             discriminating;
+    bit             covered [0:SWAP_LAST-SWAP_FIRST];
+    string          taken;
+    int             old_taken;
+    int             new_taken;
+
+    old_kept = case_list(0);
+    for (int e = 0; e < 8; e++)
+      old_hyp[e] = list_hyp[0][e];
+    cycles[0] = -1;
+    cycles[1] = -1;
+    for (int o = 0; o <= SWAP_LAST - SWAP_FIRST; o++)
+      covered[o] = 0;
+    taken = "";
+    old_taken = 0;
+    new_taken = 0;
+    write_words[0] = 32'd16;
+    write_words[1] = 32'h0808;
+    write_words[2] = 32'h0;
+    spi_write(3'd0, TRACK_L, 3);
+    @(posedge clk);
+    start_time = $realtime;
+    @(posedge clk);
+    period = $realtime - start_time;
+
+    for (searches = 0; searches < SWAP_SEARCHES; searches++) begin
+      target = SWAP_LAST + 1;
+      for (int o = SWAP_LAST; o >= SWAP_FIRST; o--)
+        if (!covered[o - SWAP_FIRST])
+          target = o;
+      if (target > SWAP_LAST)
+        break;
+      set = (searches + 1) % 2;
+      entry = searches % 8;
+
+      // the next search, timed so that its C_1 is CAPTURE_AT
+      new_kept = swap_settings(set);
+      write_words[0] = new_kept.length;
+      write_words[1] = new_kept.period;
+      write_words[2] = new_kept.offset;
+      write_words[3] = new_kept.freq0;
+      write_words[4] = new_kept.freq1;
+      write_words[5] = 32'd1;
+      write_words[6] = cfg(6);
+      write_words[7] = cfg(7);
+      spi_write(3'd0, SEARCH_L, 8);
+      capture_at = 32'(current_block() + 48);
+      new_kept.c1 = capture_at;
+      write_words[0] = 32'h1;
+      write_words[1] = capture_at;
+      write_words[2] = 32'h0;
+      spi_write(3'd0, CAPTURE_MODE, 3);
+      if (current_block() >= longint'(capture_at) - 4)
+        fail("list swap: the bench reached START too late for CAPTURE_AT");
+      start_time = $realtime;
+      start_search(START);
+      wait_events(CAPTURE_DONE, 3ms, "list swap CAPTURE_DONE");
+      capture_edge = irq_rise_edge;
+      capture_time = irq_rise_time;
+      if (capture_time < start_time)
+        fail("list swap: irq did not rise for CAPTURE_DONE");
+      start = 32'(current_block() + 1500);
+      reg_write(CH_BASE + CH_START, start);
+
+      // the frame's last rising spi_sck edge in the middle of the target cycle
+      if (cycles[set] < 0)
+        cycles[set] = swap_cycles_guess(new_kept.length);
+      aim_edge = capture_edge + cycles[set] + longint'(target);
+      wait_ns = capture_time + real'(aim_edge - capture_edge) * period - period / 2.0
+              - (spi.setup_ns + 47.0 * (spi.low_ns + spi.high_ns)) - $realtime;
+      if (wait_ns < 0.0)
+        fail("list swap: the bench reached the seed too late to aim it");
+      else
+        #(wait_ns);
+      fork
+        reg_write(CH_BASE + CH_CTRL, {25'd0, 3'(entry), 4'b0001});
+        begin
+          repeat (48) @(posedge spi_sck);
+          last_edge = clk_edges;
+          last_phase = $realtime - clk_rise_time;
+        end
+      join
+      wait_events(SEARCH_DONE, 1ms, "list swap SEARCH_DONE");
+      cycles[set] = irq_rise_edge - capture_edge;
+      offset = int'(last_edge + 1 - irq_rise_edge);
+
+      // the seed, then the new list and its settings
+      spi_read(3'd0, CH_BASE + CH_DUMPS, 4);
+      expect_equal("list swap: CH_DUMPS after the seed", read_words[0], 32'h0);
+      seen.freq = read_words[1];
+      seen.rate = read_words[2];
+      seen.index = read_words[3][12:0];
+      reg_write(CH_BASE + CH_CTRL, 32'h2);
+      spi_read(3'd0, LIST_HYP, 8);
+      for (int e = 0; e < 8; e++) begin
+        new_hyp[e] = read_words[e];
+        if (new_hyp[e][31] !== 1'b1)
+          fail($sformatf("list swap: LIST_HYP[%0d] %08h empty after a search", e, new_hyp[e]));
+      end
+      spi_read(3'd0, LIST_C1, 2);
+      expect_equal("list swap: LIST_C1", read_words[0], capture_at);
+      expect_equal("list swap: LIST_SETTINGS", read_words[1],
+                   {2'b00, new_kept.period[13:5], 10'd0, new_kept.length[10:3], 3'd0});
+
+      old_seed = seed_expected(old_kept, old_hyp[entry], start, cfg(7));
+      new_seed = seed_expected(new_kept, new_hyp[entry], start, cfg(7));
+      mixed_seed = seed_expected(new_kept, old_hyp[entry], start, cfg(7));
+      discriminating = !same_seed(old_seed, new_seed) && !same_seed(mixed_seed, old_seed)
+                     && !same_seed(mixed_seed, new_seed);
+      if (same_seed(seen, old_seed)) begin
+        old_taken++;
+        taken = {taken, $sformatf(" %0d:old", offset)};
+      end else if (same_seed(seen, new_seed)) begin
+        new_taken++;
+        taken = {taken, $sformatf(" %0d:new", offset)};
+      end else begin
+        taken = {taken, $sformatf(" %0d:mixed", offset)};
+        fail($sformatf("list swap: seed of entry %0d at offset %0d gives CH_FREQ %08h CH_RATE %08h CH_CODE %04h, the old list %08h %08h %04h, the new list %08h %08h %04h%s",
+                       entry, offset, seen.freq, seen.rate, seen.index, old_seed.freq, old_seed.rate, old_seed.index,
+                       new_seed.freq, new_seed.rate, new_seed.index,
+                       same_seed(seen, mixed_seed) ? ", a seed of the old entry with the new list's settings" : ""));
+      end
+      if (offset >= SWAP_FIRST && offset <= SWAP_LAST && discriminating
+          && last_phase > 1.0 && last_phase < period - 1.0)
+        covered[offset - SWAP_FIRST] = 1;
+      if (verbose)
+        $display("list swap: search %0d aimed at offset %0d landed at %0d, %0d cycles from CAPTURE_DONE", searches,
+                 target, offset, cycles[set]);
+      old_kept = new_kept;
+      old_hyp = new_hyp;
+    end
+
+    $display("list swap: %0d searches, offset and list taken:%s", searches, taken);
+    for (int o = SWAP_FIRST; o <= SWAP_LAST; o++)
+      if (!covered[o - SWAP_FIRST])
+        fail($sformatf("list swap: no seed that tells the lists apart landed at offset %0d", o));
+    if (old_taken == 0 || new_taken == 0)
+      fail($sformatf("list swap: %0d seeds took the old list and %0d the new one, so none met the swap", old_taken,
+                     new_taken));
   endtask
 
   // RUN: DWELLS (DR-1, DR-9)
@@ -2268,6 +2467,7 @@ module bowsprit_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_ns = 30ms;
+      "track":    watchdog_ns = 30ms;
       "live":     watchdog_ns = 1400ms;
       default:    watchdog_ns = 12ms;
     endcase
