@@ -904,7 +904,7 @@ module bowsprit_core #(
   assign search_gate_enable = search_busy | capture_busy | job_busy | correlator_busy | bist_active
                             | acc_rd_req | search_start_request | search_start
                             | search_abort_request | search_abort
-                            | ev_search_done | list_publish | ev_search_aborted | ev_capture_late
+                            | ev_search_done | ev_search_aborted | ev_capture_late
                             | ev_capture_done | ev_start_rejected;
   // The FIFO read side also runs whenever an entry waits, so the FIFO never holds old samples.
   assign code_gate_enable = search_busy | search_start_request | search_start | track_active | loop_busy

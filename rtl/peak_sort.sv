@@ -68,7 +68,8 @@ module peak_sort (
   end
 
   // PUBLISHED LIST
-  // The copy takes the next state, so a value entering in the publish cycle is kept.
+  // The copy takes the next state, because the last value of the dwell enters in the
+  // publish cycle, the same in which search_ctrl loads the settings kept with the list.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_valid <= 8'd0;

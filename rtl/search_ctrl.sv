@@ -658,13 +658,15 @@ module search_ctrl #(
   assign job_phases = 6'(NUM_PHASES);
 
   // LIST SETTINGS
+  // peak_sort copies the entries at the same edge as these settings, so that a seed or a
+  // register read never meets the entries of one list with the settings of the other.
   logic [31:0] search_c1;
 
   assign search_c1 = first_count;
+  assign list_publish = publish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_publish <= 1'b0;
       list_ok <= 1'b0;
       list_c1 <= '0;
       list_l <= '0;
@@ -674,7 +676,6 @@ module search_ctrl #(
       list_f1 <= '0;
       list_bin_step <= '0;
     end else begin
-      list_publish <= publish;
       if (publish) begin
         list_ok <= 1'b1;
         list_c1 <= search_c1;

@@ -407,16 +407,14 @@ module search_datapath_tb;
   end
 
   // The working list is emptied with the first job of the last dwell, and
-  // published right after the last job of the search
-  logic final_job_done = 1'b0;
+  // published in the cycle of the last job_done of the search
   always @(posedge clk) begin
     if (list_clear && !(job_start && job_last && job_base == 9'd0 && !job_slice)) begin
       $error("list_clear away from the first job of the last dwell");
       errors++;
     end
-    final_job_done <= job_done && (jobs_in_search == PASSES * dwells);
-    if (list_publish && !final_job_done) begin
-      $error("list_publish not right after the last job_done");
+    if (list_publish && !(job_done && jobs_in_search == PASSES * dwells)) begin
+      $error("list_publish away from the last job_done");
       errors++;
     end
   end
