@@ -476,6 +476,9 @@ Memory windows
    * - ``SEED`` or ``START``
      - the front-end reset
      - accepted; the capture or the channel starts with the first sample after it
+   * - ``SEED``
+     - the end of a search
+     - the entry and the settings kept with it come from one list, the old or the new
    * - SPI frame
      - ``rst_n`` low
      - ignored until ``spi_cs_n`` rises after the release

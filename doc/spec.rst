@@ -392,9 +392,10 @@ hypothesis. Empty entries take any value.
 
 The new list is built aside. When the last write of the last dwell is done, the list,
 ``C_1`` and the settings latched at the start (``L``, ``P``, ``O``, ``F0``, ``F1``,
-``B``) replace the old list and its settings together, ``LIST_VALID`` is set and the
-interrupt ``SEARCH_DONE`` is raised. Until then the old list stays readable and
-seedable. An abort (host or BIST) keeps the old list.
+``B``) replace the old list and its settings at one edge of ``clk``, at which
+``LIST_VALID`` is set and ``SEARCH_BUSY`` falls, and the interrupt ``SEARCH_DONE`` is
+raised. Until then the old list stays readable and seedable. An abort (host or BIST)
+keeps the old list.
 
 Tracking
 --------
