@@ -191,14 +191,17 @@ module bowsprit_tb;
   end
 
   // tck runs only in the runs that use the TAP; it stops low in the others to save
-  // simulation time, as a board does without a tester.
+  // simulation time, as a board does without a tester. tck_held stops it low in a run.
   bit tck_running;
+  bit tck_held;
 
   initial begin
     #(23.0);
     if (tck_running)
       forever begin
         #(tck_period / 2.0);
+        if (tck_held && !tck)
+          @(negedge tck_held);
         tck = ~tck;
       end
   end
@@ -1732,12 +1735,8 @@ module bowsprit_tb;
     mbist_wait_pass("first march");
     bist_end_checks("first march");
 
-    // a repeated march must not show the first result early
-    mbist_start();
-    jtag.scan_dr(13, 64'h0, jtag_out);
-    if (jtag_out[1:0] !== 2'b10)
-      fail($sformatf("MBIST %04h right after the second start, expected running without done", jtag_out[12:0]));
-    mbist_wait_pass("second march");
+    // a march with tck stopped from Update-DR to its end
+    bist_march_tck_held("second march");
     bist_end_checks("second march");
 
     // a march during an untimed search with four channels tracking
@@ -1758,6 +1757,9 @@ module bowsprit_tb;
     events_allowed |= SEARCH_ABORTED | (value & 32'h0F00);
     events_seen &= ~CH_LOST_LOCK;
     mbist_start();
+    jtag.scan_dr(13, 64'h0, jtag_out);
+    if (jtag_out[1:0] !== 2'b10)
+      fail($sformatf("MBIST %04h right after the third start, expected running without done", jtag_out[12:0]));
     wait_events(SEARCH_ABORTED | (value & 32'h0F00), 20us, "SEARCH_ABORTED and CH_LOST_LOCK of the channels in lock, by the BIST");
     check_bist_preemption("DR-6 march during a search");
     for (int c = 0; c < 4; c++) begin
@@ -1797,15 +1799,11 @@ module bowsprit_tb;
   // rst_n alone, from a random TAP state, in mid-frame, in the first cycle after it,
   // over every cycle of a FIFO transfer and of the BIST handshake, and after a BIST.
   task automatic run_resets_chip();
-    int          bist_repeats;
-    int          early_marches;
     logic [31:0] value;
     logic [12:0] mbist;
     int          steps;
 
     // random start: no trst_n, the TAP left where it powered up
-    bist_repeats = 0;
-    early_marches = 0;
     jtag.tms = 1'b0;
     power_up(0);
     load_case("short");
@@ -1881,6 +1879,7 @@ module bowsprit_tb;
     // rst_n alone after a completed BIST neither restarts it nor clears its result
     jtag.pulse_trst(100ns);
     jtag.idle(2);
+    bist_cut_by_reset();
     reg_write(IRQ_MASK, ALL_EVENTS);
     mbist_start();
     mbist_wait_pass("march before rst_n");
@@ -1901,72 +1900,11 @@ module bowsprit_tb;
     join
     expect_equal("DR-7 MBIST shifted across rst_n", jtag_out[31:0], 32'h1FFD);
 
-    // rst_n in the middle of a march: never a false pass. The reset drops the BIST select
-    // at once, next to a march access, and the macros see that change at their next clock
-    // edge, so the guard assertions rest until a later march runs.
-    reg_write(IRQ_MASK, ALL_EVENTS);
-    mbist_start();
-    #40us;
-    $assertoff;
-    chip_reset(100ns);
-    expect_no_bist("DR-7 rst_n in a march");
-    for (int n = 0; n < 4; n++) begin
-      #60us;
-      mbist_read(mbist);
-      if (mbist[0] !== 1'b0)
-        fail($sformatf("MBIST %04h reports done after rst_n cut its march", mbist));
-    end
-
-    // rst_n over the BIST handshake, one step of two clk cycles at a time. A reset that ends
-    // within three tck periods of Update-DR may end before the request has crossed, and the
-    // march may then start after it; the first such march must run to a pass. A later
-    // reset must leave no march.
-    for (int n = 0; n < 50; n++) begin
-      realtime reset_end;
-      reset_end = real'(n) * 2.0 * clk_period + 100.0;
-      jtag.pulse_trst(100ns);
-      jtag.idle(1);
-      jtag.scan_ir(IR_MBIST, ir_captured);
-      fork
-        jtag.scan_dr(13, 64'h1, jtag_out);
-        begin
-          // Update-DR is the 17th rising edge of tck from the start of the scan
-          @(posedge tck);
-          repeat (16) @(posedge tck);
-          #(real'(n) * 2.0 * clk_period + real'($urandom % 1000) / 1000.0);
-          chip_reset(100ns);
-        end
-      join
-      #2us;
-      reg_read(STATUS, value);
-      if (value[4] !== 1'b0 && reset_end > 3.0 * tck_period) begin
-        bist_repeats++;
-        if (bist_repeats == 1)
-          fail($sformatf("rst_n %0d clk cycles into the BIST handshake: the BIST runs after it (STATUS %08h, repeats counted below)",
-                         2 * n, value));
-        chip_reset(100ns);
-      end else if (value[4] !== 1'b0 && early_marches == 0) begin
-        early_marches++;
-        reg_write(IRQ_MASK, ALL_EVENTS);
-        mbist_wait_pass($sformatf("march started after rst_n %0d clk cycles into the handshake", 2 * n));
-        bist_end_checks($sformatf("march started after rst_n %0d clk cycles into the handshake", 2 * n));
-        continue;
-      end else if (value[4] !== 1'b0)
-        chip_reset(100ns);
-      mbist_read(mbist);
-      if (mbist[0] !== 1'b0)
-        fail($sformatf("MBIST %04h reports done after rst_n %0d clk cycles into the handshake", mbist, 2 * n));
-    end
-    if (bist_repeats > 0)
-      fail($sformatf("the BIST ran after %0d of the resets that came after its request had crossed", bist_repeats));
+    bist_reset_over_handshake();
 
     // the chip after all of it: a clean BIST, then the short case from rst_n
-    jtag.pulse_trst(100ns);
-    jtag.idle(1);
     reg_write(IRQ_MASK, ALL_EVENTS);
     mbist_start();
-    #2us;
-    $asserton;
     mbist_wait_pass("march after the sweeps");
     bist_end_checks("march after the sweeps");
     chip_reset(100ns);
@@ -2166,6 +2104,8 @@ module bowsprit_tb;
     mbist_read(mbist);
     expect_equal("MBIST after a march whose start trst_n cleared", {19'h0, mbist}, 32'h0);
 
+    bist_cut_by_both_resets();
+
     // trst_n over the tck side of the BIST handshake, one tck cycle a step
     for (int n = 0; n < 7; n++) begin
       jtag.scan_ir(IR_MBIST, ir_captured);
@@ -2193,22 +2133,6 @@ module bowsprit_tb;
     mbist_wait_pass("march after the trst_n sweep");
     bist_end_checks("march after the trst_n sweep");
 
-    // rst_n and trst_n together in a march, at their minimum length; the guard assertions
-    // rest from here, as no march follows to clear the cut select
-    mbist_start();
-    #20us;
-    $assertoff;
-    jtag.trst_n = 1'b0;
-    chip_reset(100ns);
-    jtag.pulse_trst(0.0);
-    jtag.idle(1);
-    check_idcode("after rst_n and trst_n together");
-    jtag.scan_ir(IR_MBIST, ir_captured);
-    jtag.scan_dr(13, 64'h0, jtag_out);
-    expect_equal("MBIST after rst_n and trst_n together", jtag_out[31:0], 32'h0);
-    expect_no_bist("after rst_n and trst_n together");
-    check_reset_values("after rst_n and trst_n together");
-
     // rst_n over the front-end reset handshake
     steps = 24;
     for (int n = 0; n < steps; n++) begin
@@ -2230,6 +2154,76 @@ module bowsprit_tb;
     reg_write(FE_CTRL, 32'h1);
     #8us;
     check_live_count("after rst_n over front-end resets");
+  endtask
+
+  // BIST HANDSHAKE UNDER A STOPPED TCK AND RESETS
+  // Polls back to back until done reads 1, at most limit times.
+  task automatic mbist_poll_done(input string what, input int limit, input logic [12:0] expected);
+    int polls;
+    polls = 0;
+    do begin
+      jtag.scan_dr(13, 64'h0, jtag_out);
+      polls++;
+    end while (jtag_out[0] !== 1'b1 && polls < limit);
+    if (jtag_out[12:0] !== expected)
+      fail($sformatf("%s: MBIST %04h after %0d polls, expected %04h", what, jtag_out[12:0], polls, expected));
+  endtask
+
+  // tck stops low after Update-DR and starts again once BIST_DONE is in
+  task automatic bist_march_tck_held(input string what);
+    mbist_start();
+    tck_held = 1;
+    wait_events(BIST_DONE, 300us, {what, ": BIST_DONE with tck stopped"});
+    tck_held = 0;
+    mbist_poll_done({what, " with tck stopped"}, 4, 13'h1FFD);
+  endtask
+
+  // rst_n while the small macros march; the next march is the first after it
+  task automatic bist_cut_by_reset();
+    reg_write(IRQ_MASK, ALL_EVENTS);
+    mbist_start();
+    #110us;
+    chip_reset(100ns);
+    expect_no_bist("rst_n in a march", 2);
+    mbist_poll_done("march cut by rst_n", 4, 13'h0001);
+  endtask
+
+  // rst_n over the start handshake, one step of two clk cycles at a time, from Update-DR
+  // into the march and without a TAP reset between the steps
+  task automatic bist_reset_over_handshake();
+    for (int n = 49; n >= 0; n--) begin
+      jtag.scan_ir(IR_MBIST, ir_captured);
+      fork
+        jtag.scan_dr(13, 64'h1, jtag_out);
+        begin
+          // Update-DR is the 17th rising edge of tck from the start of the scan
+          @(posedge tck);
+          repeat (16) @(posedge tck);
+          #(real'(n) * 2.0 * clk_period + real'($urandom % 1000) / 1000.0);
+          chip_reset(100ns);
+        end
+      join
+      #2us;
+      expect_no_bist($sformatf("rst_n %0d clk cycles into the BIST handshake", 2 * n), 1);
+      mbist_poll_done($sformatf("start met by rst_n %0d clk cycles into the handshake", 2 * n), 4, 13'h0001);
+    end
+  endtask
+
+  // rst_n and trst_n together while the small macros march, at their minimum length
+  task automatic bist_cut_by_both_resets();
+    mbist_start();
+    #110us;
+    jtag.trst_n = 1'b0;
+    chip_reset(100ns);
+    jtag.pulse_trst(0.0);
+    jtag.idle(1);
+    check_idcode("after rst_n and trst_n together");
+    jtag.scan_ir(IR_MBIST, ir_captured);
+    jtag.scan_dr(13, 64'h0, jtag_out);
+    expect_equal("MBIST after rst_n and trst_n together", jtag_out[31:0], 32'h0);
+    expect_no_bist("after rst_n and trst_n together");
+    check_reset_values("after rst_n and trst_n together");
+    reg_write(IRQ_MASK, ALL_EVENTS);
   endtask
 
   // MAIN

@@ -12,6 +12,7 @@ module tb_jtag_mbist;
   logic tdo_en;
   int errors = 0;
   bit inject_fault;
+  bit all_fail = 1'b0;               // every macro reads a word that no compare expects
 
   always #4.3475 clk = ~clk;
 
@@ -54,18 +55,24 @@ module tb_jtag_mbist;
                           .bist_addr, .bist_din({64{bist_data}}));
     end
     // one stuck bit on u_acc2 when asked
-    assign dout[m] = (m == 9 && inject_fault) ? (raw | 64'h0000_0100_0000_0000) : raw;
+    assign dout[m] = all_fail ? 64'h1 : (m == 9 && inject_fault) ? (raw | 64'h0000_0100_0000_0000) : raw;
 
     // GUARD CHECK: no BIST access in the cycle before or after a select change
+    // rst_n clears the select at once, so the check rests from the reset to the
+    // first edge after it.
     logic en_previous = 1'b0;
     logic men_previous = 1'b0;
     logic changed_previous = 1'b0;
+    logic reset_seen = 1'b1;
+    always @(negedge rst_n) reset_seen <= 1'b1;
     always @(posedge clk) begin
-      if ((bist_en[m] != en_previous) && (bist_men[m] || men_previous)) begin
+      if (reset_seen) begin
+        reset_seen <= !rst_n;
+      end else if ((bist_en[m] != en_previous) && (bist_men[m] || men_previous)) begin
         $display("FAIL guard before/at select change on macro %0d at %t", m, $time);
         errors++;
       end
-      if (changed_previous && bist_men[m]) begin
+      if (!reset_seen && changed_previous && bist_men[m]) begin
         $display("FAIL guard after select change on macro %0d at %t", m, $time);
         errors++;
       end
@@ -141,9 +148,168 @@ module tb_jtag_mbist;
     check(captured[12:0], {pass_expected, 2'b01}, {what, " result"});
   endtask
 
+  // HANDSHAKE CASES
+  logic [10:0] pass_all;
+
+  task automatic start_march();
+    logic [31:0] captured;
+    tap_shift(1'b1, 4, 32'h8, captured);
+    tap_shift(1'b0, 13, 32'h1, captured);
+  endtask
+
+  // polls back to back until done reads 1, at most limit times
+  task automatic poll_done(input int limit, output logic [31:0] captured);
+    int polls;
+    polls = 0;
+    do begin
+      tap_shift(1'b0, 13, 32'h0, captured);
+      polls++;
+    end while (!captured[0] && polls < limit);
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    logic unused;
+    for (int k = 0; k < cycles; k++) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // each case starts from a TAP reset, so that it stands alone
+  task automatic tap_fresh();
+    trst_n = 1'b0;
+    #100;
+    trst_n = 1'b1;
+    tap_reset_to_idle();
+  endtask
+
+  task automatic pulse_rst();
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_no_march(input string what);
+    if (bist_active) begin
+      $display("FAIL %s: a march runs", what);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_march(input string what, output bit running);
+    running = bist_active;
+    if (!running) begin
+      $display("FAIL %s: no march runs", what);
+      errors++;
+    end
+  endtask
+
+  // no tck edge from Update-DR to the end of the march
+  task automatic march_without_tck();
+    logic [31:0] captured;
+    bit running;
+    tap_fresh();
+    start_march();
+    #1us;
+    expect_march("start before tck stops", running);
+    if (!running) return;
+    @(posedge bist_done);
+    #1us;
+    poll_done(4, captured);
+    check(captured[12:0], {pass_all, 2'b01}, "march with tck stopped, within four polls");
+  endtask
+
+  // Every compare fails, tck runs, and rst_n falls offset ns after the first tck
+  // edge that follows the rise of done.
+  task automatic failing_march_reset(input realtime offset);
+    logic [31:0] captured;
+    bit running;
+    tap_fresh();
+    all_fail = 1'b1;
+    start_march();
+    #1us;
+    expect_march("start of a failing march", running);
+    if (!running) return;
+    fork
+      tap_idle(2400);
+      begin
+        @(posedge bist_done);
+        @(posedge tck);
+        #(offset);
+        pulse_rst();
+      end
+    join
+    all_fail = 1'b0;
+    poll_done(4, captured);
+    check(captured[12:0], 13'h0001, $sformatf("failing march, rst_n %0.0f ns after a tck edge past done", offset));
+  endtask
+
+  // rst_n cuts a march early and late; a start without a TAP reset runs after each
+  task automatic cut_marches();
+    logic [31:0] captured;
+    int cycles [2] = '{500, 12000};
+    tap_fresh();
+    foreach (cycles[n]) begin
+      start_march();
+      repeat (cycles[n]) @(posedge clk);
+      pulse_rst();
+      #2us;
+      expect_no_march($sformatf("after rst_n %0d cycles into a march", cycles[n]));
+      poll_done(4, captured);
+      check(captured[12:0], 13'h0001, $sformatf("march cut by rst_n after %0d cycles", cycles[n]));
+    end
+    run_bist(pass_all, "march after two cut by rst_n");
+  endtask
+
+  // rst_n over the start handshake, 20 ns a step from 100 ns before the request rises
+  task automatic reset_over_handshake();
+    logic [31:0] captured;
+    tap_fresh();
+    for (int step = 0; step < 25; step++) begin
+      fork
+        start_march();
+        begin
+          // the request rises at the 28th rising edge of tck
+          repeat (27) @(posedge tck);
+          #(real'(step) * 20.0);
+          pulse_rst();
+        end
+      join
+      #2us;
+      expect_no_march($sformatf("rst_n at handshake step %0d", step));
+      poll_done(4, captured);
+      check(captured[12:0], 13'h0001, $sformatf("start met by rst_n at handshake step %0d", step));
+    end
+    run_bist(pass_all, "march after the handshake sweep");
+  endtask
+
+  // A start after a TAP reset in a march waits for that march, then runs its own.
+  task automatic start_after_tap_reset();
+    logic [31:0] captured;
+    bit running;
+    tap_fresh();
+    start_march();
+    #50us;
+    trst_n = 1'b0;
+    #100;
+    trst_n = 1'b1;
+    tap_reset_to_idle();
+    start_march();
+    tap_shift(1'b0, 13, 32'h0, captured);
+    check(captured[12:0], 13'h0002, "start during a march left by a TAP reset");
+    @(negedge bist_active);
+    #2us;
+    expect_march("start made during an earlier march", running);
+    if (!running) return;
+    tap_shift(1'b0, 13, 32'h0, captured);
+    check(captured[12:0], 13'h0002, "second march running");
+    @(posedge bist_done);
+    #1us;
+    poll_done(4, captured);
+    check(captured[12:0], {pass_all, 2'b01}, "march started during an earlier one");
+  endtask
+
   initial begin
     logic [31:0] captured;
     inject_fault = $test$plusargs("fault");
+    pass_all = inject_fault ? 11'b101_1111_1111 : 11'h7FF;
     #200;
     rst_n = 1'b1;
     trst_n = 1'b1;
@@ -192,6 +358,15 @@ module tb_jtag_mbist;
     tap_shift(1'b0, 13, 32'h0, captured);
     check(captured[12:0], {inject_fault ? 11'b101_1111_1111 : 11'h7FF, 2'b01}, "results after rst_n");
 
+    // start and done across a stopped tck, rst_n and a TAP reset
+    march_without_tck();
+    failing_march_reset(10.0);
+    failing_march_reset(110.0);
+    failing_march_reset(190.0);
+    cut_marches();
+    reset_over_handshake();
+    start_after_tap_reset();
+
     // trst_n clears the results
     trst_n = 1'b0;
     #100;
@@ -211,7 +386,7 @@ module tb_jtag_mbist;
   end
 
   initial begin
-    #5ms;
+    #12ms;
     $error("tb_jtag_mbist watchdog");
     $finish;
   end
