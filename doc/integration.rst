@@ -136,10 +136,10 @@ Resets
 ------
 
 ``rst_n`` clears every flop of the ``clk`` and ``sample_clk`` domains at once and
-without a clock, the live count included, and leaves the TAP alone. It is released
-through one ``reset_sync`` of two flops in each domain, so a domain leaves reset at the
-second rising edge of its clock after ``rst_n`` rises, or at the third if the first
-edge falls in the flop's aperture. That is within 26.1 ns for ``clk`` and 115.4 ns for
+without a clock, the live count included, except the BIST done and fail flags, and
+leaves the TAP alone. It is released through one ``reset_sync`` of two flops in each
+domain, so a domain leaves reset at the second rising edge of its clock after ``rst_n``
+rises, or at the third if the first edge falls in the flop's aperture. That is within 26.1 ns for ``clk`` and 115.4 ns for
 ``sample_clk``. The minimum low time spans two ``sample_clk`` periods (76.9 ns), so
 that every synchronizer of the slower domain has seen the reset, plus the pad and the
 reset tree, rounded up to 100 ns (the specification, section Resets).
@@ -309,8 +309,12 @@ The memory BIST needs ``rst_n`` high and ``clk`` at speed. It runs as follows:
 2. Shift 1000 into the instruction register.
 3. Shift 13 bits with bit 0 at 1. Update-DR starts the march.
 4. Wait, or poll by shifting 13 zeros, which starts nothing, until bit 0 (done) reads 1.
+   ``tck`` may stop low in Run-Test/Idle during the march. Once it runs again, done
+   reads 1 by the second poll after the march has ended.
 5. A passing run reads 0x1FFD: done 1, running 0 and every pass bit 1. A pass bit at 0
-   names the macro that failed.
+   names the macro that failed. An ``rst_n`` during the march, or just after the
+   Update-DR that starts it, ends it with 0x0001 (done, no pass bit), and the next start
+   runs a new march.
 
 A run takes about 25,700 ``clk`` cycles in five phases, about 223 us at 115 MHz. In
 the power check's simulation of the final netlist, 222.97 us passed

@@ -526,7 +526,11 @@ MBIST register, bit 0 nearest ``tdo``:
        ``u_acc0`` to ``u_acc3``, in that order from bit 2
      - 
 
-A pass bit is valid once done reads 1. A start while running is ignored.
+A pass bit is valid once done reads 1, whether or not ``tck`` ran during the march. A
+start while running is ignored. A start made while a march runs that a TAP reset left
+waits for that march to end and then runs its own. After an ``rst_n`` that cuts a
+march, or that meets a start before its march begins, the register reads 0x0001 (done,
+no pass bit).
 
 The version field of the IDCODE comes from tie cells that a metal-only revision can
 reconnect (the specification, section DFT).

@@ -471,7 +471,7 @@ Always-on set and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SPI synchronizers and frame logic, ``regfile``, the interrupt logic, the gate
-enables, the BIST start synchronizer and detector, the live count with the decimation
+enables, the BIST start handshake and result flags, the live count with the decimation
 phase and the pad registers, and the TAP stay clocked in idle. Every other unit has one
 ``clock_gate`` at its root, which the always-on set opens on demand:
 
@@ -502,10 +502,11 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through one ``reset_sync`` (two
 flops) in each of ``clk`` and ``sample_clk``. It clears every flop of both domains, the
-live count included. The TAP keeps its state. The minimum low time of ``rst_n`` is
-100 ns: assertion acts without a clock, and 100 ns covers the pad and the reset tree
-with margin and two ``sample_clk`` periods, so that every synchronizer of
-``sample_clk`` has seen the reset before it is released.
+live count included, except the BIST done and fail flags (section Memory BIST). The TAP
+keeps its state. The minimum low time of ``rst_n`` is 100 ns: assertion acts without a
+clock, and 100 ns covers the pad and the reset tree with margin and two ``sample_clk``
+periods, so that every synchronizer of ``sample_clk`` has seen the reset before it is
+released.
 
 ``trst_n`` is asserted asynchronously and clears the TAP and its ``tck``-side BIST
 handshake and results. Five ``tck`` periods with ``tms`` high do the same as required
@@ -539,14 +540,21 @@ sizes the grid. Each macro has a comparator and a sticky fail flag. A run takes 
 25,700 cycles.
 
 The start crosses from ``tck`` to ``clk`` as a four-phase request and acknowledge. The
-``tck`` side raises the request only in the Update-DR state that starts the march and
-holds no other record of a start to come. The ``clk`` side detects a request by its
-rising edge, and its detector takes the synchronized request as already seen when it
-leaves reset, so neither a random TAP state nor ``rst_n`` alone starts a march. At each start the ``clk`` side clears its done
-flag and every fail flag. The ``tck`` side clears its done bit and results when it
-issues the start, and accepts a done only after the start was acknowledged and the
-synchronized done was seen low. It latches the results on the rising edge of the
-synchronized done. Only ``trst_n`` and a new start clear them.
+``tck`` side raises the request in the Update-DR state that starts the march and holds
+it until it sees the acknowledge. The ``clk`` side raises the acknowledge when it starts
+the march, after any march that is still running, and drops it when the request falls.
+In the same cycle it clears its done flag and every fail flag. The ``tck`` side clears
+its done bit and results when it issues the start, and takes done only after the
+acknowledge has risen and fallen again, so the done it sees is that of its own start
+whether or not ``tck`` ran during the march. It latches the results while the
+synchronized done is high. Only ``trst_n`` and a new start clear them.
+
+``rst_n`` leaves the done and fail flags as they are, so the TAP never latches results
+that a reset is changing. The ``clk`` side starts no march on leaving reset. A request
+that is high once its synchronizer has refilled is acknowledged without a march, so
+neither a random TAP state nor ``rst_n`` alone starts one. That request, or a march that
+the reset cut, ends with done and every fail flag set, and the ``MBIST`` register then
+reads 0x0001 (done, no pass bit). The next start runs a march.
 
 The BIST preempts the functional users: the search is aborted (``SEARCH_ABORTED``),
 every channel stops and is marked out of lock (``CH_LOST_LOCK`` for each channel that

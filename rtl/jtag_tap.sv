@@ -11,7 +11,7 @@ module jtag_tap
   output logic        bist_start_req,
   input  logic        bist_start_ack,  // clk domain
   input  logic        bist_done,       // clk domain
-  input  logic [10:0] bist_fail        // clk domain, static while bist_done is high
+  input  logic [10:0] bist_fail        // clk domain, taken while bist_done is high and the acknowledge low
 );
 
   // TAP CONTROLLER
@@ -93,11 +93,13 @@ module jtag_tap
   assign select_mbist = (instruction == IR_MBIST);
 
   // BIST HANDSHAKE
+  // The request stays high until the engine acknowledges it. done is taken only after
+  // that, once the acknowledge has fallen again, and the engine drops done in the cycle
+  // that it raises the acknowledge, so a done seen then is this start's whether or not
+  // tck ran during the march.
   logic ack_sync;
   logic done_sync;
-  logic done_previous;
-  logic acknowledged;
-  logic done_low_seen;
+  logic bist_waiting;                  // acknowledged, done not yet taken
   logic bist_running;
   logic bist_done_seen;
   logic [10:0] bist_pass;
@@ -107,49 +109,31 @@ module jtag_tap
   sync_2ff u_sync_ack (.clk(tck), .rst_n(trst_n), .d(bist_start_ack), .q(ack_sync));
   sync_2ff u_sync_done (.clk(tck), .rst_n(trst_n), .d(bist_done), .q(done_sync));
 
+  assign bist_running = bist_start_req | bist_waiting;
   assign start_command = (state == UPDATE_DR) && select_mbist && dr_shift[0] && !bist_running;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      done_previous <= 1'b0;
       bist_start_req <= 1'b0;
-      acknowledged <= 1'b0;
-      done_low_seen <= 1'b0;
-      bist_running <= 1'b0;
+      bist_waiting <= 1'b0;
       bist_done_seen <= 1'b0;
       bist_pass <= 11'd0;
     end else if (state == TEST_LOGIC_RESET) begin
-      done_previous <= 1'b0;
       bist_start_req <= 1'b0;
-      acknowledged <= 1'b0;
-      done_low_seen <= 1'b0;
-      bist_running <= 1'b0;
+      bist_waiting <= 1'b0;
       bist_done_seen <= 1'b0;
       bist_pass <= 11'd0;
-    end else begin
-      done_previous <= done_sync;
-      if (start_command) begin
-        bist_start_req <= 1'b1;
-        acknowledged <= 1'b0;
-        done_low_seen <= 1'b0;
-        bist_running <= 1'b1;
-        bist_done_seen <= 1'b0;
-        bist_pass <= 11'd0;
-      end else begin
-        if (bist_start_req && ack_sync) begin
-          bist_start_req <= 1'b0;
-          acknowledged <= 1'b1;
-        end
-        if (acknowledged && !done_sync) begin
-          done_low_seen <= 1'b1;
-        end
-        if (acknowledged && done_low_seen && done_sync && !done_previous) begin
-          acknowledged <= 1'b0;
-          bist_running <= 1'b0;
-          bist_done_seen <= 1'b1;
-          bist_pass <= ~bist_fail;
-        end
-      end
+    end else if (start_command) begin
+      bist_start_req <= 1'b1;
+      bist_done_seen <= 1'b0;
+      bist_pass <= 11'd0;
+    end else if (bist_start_req && ack_sync) begin
+      bist_start_req <= 1'b0;
+      bist_waiting <= 1'b1;
+    end else if (bist_waiting && done_sync && !ack_sync) begin
+      bist_waiting <= 1'b0;
+      bist_done_seen <= 1'b1;
+      bist_pass <= ~bist_fail;
     end
   end
 

@@ -5,8 +5,8 @@ module mbist (
   input  logic         rst_n,
   input  logic         start_req,      // tck domain
   output logic         start_ack,
-  output logic         done,
-  output logic [10:0]  fail,           // static while done is high
+  output logic         done,           // kept through rst_n
+  output logic [10:0]  fail,           // kept through rst_n
   output logic         bist_active,
   output logic         ev_bist_done,
   output logic         gate_enable,
@@ -22,21 +22,23 @@ module mbist (
   input  logic [255:0] acc_dout_flat
 );
 
-  // START DETECTOR
-  // The previous-value flop holds 1 from reset until the synchronizer has refilled, so a
-  // request already high at reset release is taken as seen and starts nothing.
+  // START HANDSHAKE
+  // The acknowledge rises only for a request that starts a march, or for one that is
+  // already high when the synchronizer has refilled after rst_n, which starts none, so
+  // neither a random TAP state nor rst_n alone starts a march. It falls with the request.
   logic request_sync;
-  logic request_seen;
   logic [1:0] settle_count;
   logic settled;
+  logic recover;
   logic start;
   logic march_finished;
   logic march_busy;
 
   sync_2ff u_sync_request (.clk(clk), .rst_n(rst_n), .d(start_req), .q(request_sync));
 
-  assign start = request_sync && !request_seen;
+  assign recover = (settle_count == 2'd2);
   assign settled = (settle_count == 2'd3);
+  assign start = settled && request_sync && !start_ack && !bist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,23 +50,45 @@ module mbist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen <= 1'b1;
       start_ack <= 1'b0;
       bist_active <= 1'b0;
-      done <= 1'b0;
       ev_bist_done <= 1'b0;
     end else begin
-      request_seen <= request_sync | !settled;
-      start_ack <= request_sync;
       ev_bist_done <= 1'b0;
-      if (start && !bist_active) begin
+      if (!request_sync) begin
+        start_ack <= 1'b0;
+      end else if (recover || start) begin
+        start_ack <= 1'b1;
+      end
+      if (start) begin
         bist_active <= 1'b1;
-        done <= 1'b0;
       end else if (bist_active && march_finished) begin
         bist_active <= 1'b0;
-        done <= 1'b1;
         ev_bist_done <= 1'b1;
       end
+    end
+  end
+
+  // RESULT
+  // done and the fail flags have no reset, so that rst_n never changes them while the
+  // TAP takes them. After rst_n, a march that the reset cut, or a request that it met,
+  // ends with done and every fail flag set. At a start, done falls in the cycle that the
+  // acknowledge rises, and the TAP looks at done only after it has seen the acknowledge.
+  logic [10:0] mismatch;
+  logic [10:0] compare_enable [2];
+
+  always_ff @(posedge clk) begin
+    if (recover && (request_sync || !done)) begin
+      done <= 1'b1;
+      fail <= 11'h7FF;
+    end else if (start) begin
+      done <= 1'b0;
+      fail <= 11'd0;
+    end else begin
+      if (bist_active && march_finished) begin
+        done <= 1'b1;
+      end
+      fail <= fail | (compare_enable[1] & mismatch);
     end
   end
 
@@ -228,7 +252,6 @@ module mbist (
   end
 
   // COMPARE PIPELINE
-  logic [10:0] compare_enable [2];
   logic expected [2];
   logic read_expected;
 
@@ -255,8 +278,6 @@ module mbist (
   end
 
   // COMPARATORS
-  logic [10:0] mismatch;
-
   for (genvar m = 0; m < 4; m++) begin : g_snap_compare
     assign mismatch[m] = snap_dout_flat[64*m +: 64] != {64{expected[1]}};
     assign mismatch[m + 7] = acc_dout_flat[64*m +: 64] != {64{expected[1]}};
@@ -265,15 +286,5 @@ module mbist (
   assign mismatch[4] = code_dout != {32{expected[1]}};
   assign mismatch[5] = part_dout_flat[31:0] != {32{expected[1]}};
   assign mismatch[6] = part_dout_flat[63:32] != {32{expected[1]}};
-
-  always_ff @(posedge march_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= 11'd0;
-    end else if (state == IDLE && bist_active) begin
-      fail <= 11'd0;
-    end else begin
-      fail <= fail | (compare_enable[1] & mismatch);
-    end
-  end
 
 endmodule

@@ -151,7 +151,7 @@ reason = "AGC enable and manual gain; the gain word is taken only after two equa
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_jtag_tap.bist_start_req", "u_core.u_mbist.start_ack", "u_core.u_mbist.done"]
-reason = "four-phase BIST start handshake and the done level"
+reason = "four-phase BIST start request and acknowledge, and the done level, each a single flop; done falls in the cycle that the acknowledge rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -161,7 +161,7 @@ reason = "FIFO words, read only after the synchronized write pointer has passed 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.fail"]
-reason = "fail flags, latched into tck flops on the rising edge of the synchronized done and stable while done is high"
+reason = "fail flags, latched into tck flops only while the synchronized done is high and the synchronized acknowledge low; rst_n does not clear them, and they change only while done is low or in the cycle that done or the acknowledge rises"
 
 [[crossing]]
 scheme = "static"
