@@ -584,3 +584,11 @@ bits (32, or 64 for ``sram_512x64``).
      - in
      - ``A_BIST_ADDR``, ``A_BIST_DIN``
      - BIST address and write data
+   * - ``ungated_clk``
+     - in
+     - 
+     - ``clk`` ahead of the unit's clock gate, for the guard checks only
+   * - ``rst_n``
+     - in
+     - 
+     - the ``clk`` domain's reset, for the guard checks only

@@ -938,7 +938,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_snap1 (
@@ -955,7 +957,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_snap2 (
@@ -972,7 +976,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_snap3 (
@@ -989,7 +995,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_256x32 u_code (
@@ -1006,7 +1014,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x32 u_part0 (
@@ -1023,7 +1033,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x32 u_part1 (
@@ -1040,7 +1052,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({32{bist_data}})
+    .bist_din({32{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_acc0 (
@@ -1057,7 +1071,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_acc1 (
@@ -1074,7 +1090,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_acc2 (
@@ -1091,7 +1109,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
   sram_512x64 u_acc3 (
@@ -1108,7 +1128,9 @@ module bowsprit_core #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din({64{bist_data}})
+    .bist_din({64{bist_data}}),
+    .ungated_clk(clk),
+    .rst_n(clk_rst_n)
   );
 
 endmodule

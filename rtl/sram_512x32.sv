@@ -13,7 +13,9 @@ module sram_512x32 (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [31:0] bist_din
+  input  logic [31:0] bist_din,
+  input  logic        ungated_clk,    // checks only
+  input  logic        rst_n           // checks only
 );
 
   logic [31:0] macro_dout;
@@ -52,9 +54,14 @@ module sram_512x32 (
 
   // BIST SELECT
   // Neither enable may be high in the cycle before, at or after a change of bist_en.
-  assert property (@(posedge clk) bist_en != $past(bist_en) |-> !(men || bist_men || $past(men) || $past(bist_men)))
+  // The checks sample on the clock ahead of the unit's gate, because after a closed
+  // gate the macro's previous edge may lie thousands of cycles back. They rest in
+  // rst_n, which clears bist_en at once without the guard cycles.
+  assert property (@(posedge ungated_clk) disable iff (!rst_n)
+                   bist_en != $past(bist_en) |-> !(men || bist_men || $past(men) || $past(bist_men)))
     else $error("%m: an enable is high at or before a change of bist_en");
-  assert property (@(posedge clk) $past(bist_en) != $past(bist_en, 2) |-> !(men || bist_men))
+  assert property (@(posedge ungated_clk) disable iff (!rst_n)
+                   $past(bist_en) != $past(bist_en, 2) |-> !(men || bist_men))
     else $error("%m: an enable is high after a change of bist_en");
 
 endmodule

@@ -13,3 +13,6 @@ lint_off -rule DECLFILENAME -file "*tests/models/*"
 // the drain chain's last stage takes no neighbour; the select past the end
 // sits in the branch that the constant test on k leaves out
 lint_off -rule SELRANGE -file "*rtl/correlator_array.sv" -match "*Selection index out of range*"
+
+// the memory wrappers' guard checks rest while the clk reset is low
+lint_off -rule SYNCASYNCNET -file "*rtl/bowsprit_core.sv" -match "*clk_rst_n*"

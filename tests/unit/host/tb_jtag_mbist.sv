@@ -42,17 +42,18 @@ module tb_jtag_mbist;
     if (m == 4) begin : g_code
       sram_256x32 u_sram (.clk, .shift_hold(1'b0), .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'd0), .din(32'd0), .dout(raw[31:0]),
                           .bist_en(bist_en[m]), .bist_men(bist_men[m]), .bist_wen, .bist_ren,
-                          .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}}));
+                          .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}}),
+                          .ungated_clk(clk), .rst_n);
       assign raw[63:32] = 32'd0;
     end else if (m == 5 || m == 6) begin : g_part
       sram_512x32 u_sram (.clk, .shift_hold(1'b0), .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(9'd0), .din(32'd0), .dout(raw[31:0]),
                           .bist_en(bist_en[m]), .bist_men(bist_men[m]), .bist_wen, .bist_ren,
-                          .bist_addr, .bist_din({32{bist_data}}));
+                          .bist_addr, .bist_din({32{bist_data}}), .ungated_clk(clk), .rst_n);
       assign raw[63:32] = 32'd0;
     end else begin : g_wide
       sram_512x64 u_sram (.clk, .shift_hold(1'b0), .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(9'd0), .din(64'd0), .dout(raw),
                           .bist_en(bist_en[m]), .bist_men(bist_men[m]), .bist_wen, .bist_ren,
-                          .bist_addr, .bist_din({64{bist_data}}));
+                          .bist_addr, .bist_din({64{bist_data}}), .ungated_clk(clk), .rst_n);
     end
     // one stuck bit on u_acc2 when asked
     assign dout[m] = all_fail ? 64'h1 : (m == 9 && inject_fault) ? (raw | 64'h0000_0100_0000_0000) : raw;
