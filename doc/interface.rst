@@ -466,7 +466,9 @@ Memory windows
        stands, before or after any update of the same word in that cycle (order free)
    * - any window access
      - memory BIST running
-     - status byte ``W`` set, data 0, writes dropped
+     - status byte ``W`` set, data 0, writes dropped. Words of a frame read after a march
+       has started read 0, though its status byte showed ``W`` 0; ``BIST_DONE`` and
+       ``MEM_LOST`` follow.
    * - register write
      - a search running
      - takes effect at the next start (search settings) or at once (all others)

@@ -510,8 +510,9 @@ released.
 
 ``trst_n`` is asserted asynchronously and clears the TAP and its ``tck``-side BIST
 handshake and results. Five ``tck`` periods with ``tms`` high do the same as required
-by IEEE 1149.1. The board asserts ``trst_n`` at power-up. Its minimum low time is one
-``tck`` period (100 ns).
+by IEEE 1149.1. A TAP reset during a march leaves the march running to its end
+(``BIST_DONE``, ``MEM_LOST``). The board asserts ``trst_n`` at power-up. Its minimum low
+time is one ``tck`` period (100 ns).
 
 The front-end reset is requested by the host (``CTRL.FE_RESET``). The ``clk`` side holds
 the request until the ``sample_clk`` side acknowledges that it has held the decimators,
