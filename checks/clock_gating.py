@@ -16,8 +16,8 @@ UNIT_GATE = re.compile(r"^u_core\.((?:g_gate_channel\[\d+\]\.)?u_gate_\w+)\.u_ce
 # UNIT ROOT GATES
 # Each unit lists the root gates that its flops may sit below. Units marked
 # always-on may also hold flops on the bare clock: the front-end pad registers
-# and live count, the FIFO's status side and the BIST start synchronizer and
-# detector. The host units and the TAP are always-on as a whole.
+# and live count, the FIFO's status side and the BIST start handshake and result
+# flags. The host units and the TAP are always-on as a whole.
 SEARCH_UNITS = ["u_snapshot_store", "u_carrier_rotator", "u_correlator_array", "u_partial_store",
                 "u_fft16", "u_power_accum", "u_peak_sort", "u_search_ctrl",
                 "u_snap0", "u_snap1", "u_snap2", "u_snap3", "u_part0", "u_part1",
