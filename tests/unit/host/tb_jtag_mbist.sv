@@ -242,13 +242,16 @@ module tb_jtag_mbist;
     check(captured[12:0], 13'h0001, $sformatf("failing march, rst_n %0.0f ns after a tck edge past done", offset));
   endtask
 
-  // rst_n cuts a march early and late; a start without a TAP reset runs after each
+  // rst_n cuts a march early and late, after the TAP has seen the acknowledge; a start
+  // without a TAP reset runs after each
   task automatic cut_marches();
     logic [31:0] captured;
     int cycles [2] = '{500, 12000};
     tap_fresh();
     foreach (cycles[n]) begin
       start_march();
+      tap_shift(1'b0, 13, 32'h0, captured);
+      check(captured[12:0], 13'h0002, "march before rst_n cuts it");
       repeat (cycles[n]) @(posedge clk);
       pulse_rst();
       #2us;
