@@ -477,7 +477,9 @@ Memory windows
        stands, before or after any update of the same word in that cycle (order free)
    * - any window access
      - memory BIST running
-     - status byte ``W`` set, data 0, writes dropped
+     - status byte ``W`` set, data 0, writes dropped. Words of a frame read after a march
+       has started read 0, though its status byte showed ``W`` 0; ``BIST_DONE`` and
+       ``MEM_LOST`` follow.
    * - register write
      - a search running
      - takes effect at the next start (search settings) or at once (all others)
@@ -540,7 +542,11 @@ MBIST register, bit 0 nearest ``tdo``:
        ``u_acc0`` to ``u_acc3``, in that order from bit 2
      - 
 
-A pass bit is valid once done reads 1. A start while running is ignored.
+A pass bit is valid once done reads 1, whether or not ``tck`` ran during the march. A
+start while running is ignored. A start made while a march runs that a TAP reset left
+waits for that march to end and then runs its own. After an ``rst_n`` that cuts a
+march, or that meets a start before its march begins, the register reads 0x0001 (done,
+no pass bit).
 
 The version field of the IDCODE comes from tie cells that a metal-only revision can
 reconnect (the specification, section DFT).
@@ -594,3 +600,11 @@ bits (32, or 64 for ``sram_512x64``).
      - in
      - ``A_BIST_ADDR``, ``A_BIST_DIN``
      - BIST address and write data
+   * - ``ungated_clk``
+     - in
+     - 
+     - ``clk`` ahead of the unit's clock gate, for the guard checks only
+   * - ``rst_n``
+     - in
+     - 
+     - the ``clk`` domain's reset, for the guard checks only
