@@ -193,11 +193,12 @@ TIMING_MODES = func bist shift
 timing: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode).rpt)
 	@cat $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/$(mode).summary) | tee $(TIMING_DIR)/summary.txt
 
-# A fast run reads the fast libraries in place of the slow ones.
+# A fast run reads the fast libraries in place of the slow ones. The mode's
+# own constraints are read unless a sixth argument names others.
 define timing_run
 	@mkdir -p $(TIMING_DIR)
 	TIMING_MODE=$(1) TIMING_REPORT=$(2) TIMING_STAGE=$(3) TIMING_CLOCKS=$(4) TIMING_CORNER=$(5) \
-	  TIMING_SDC=constraints/$(1).sdc TIMING_DIR=$(TIMING_DIR) $(if $(filter fast,$(5)),SLOW_LIBS="$(FAST_LIBS)") \
+	  TIMING_SDC=$(or $(6),constraints/$(1).sdc) TIMING_DIR=$(TIMING_DIR) $(if $(filter fast,$(5)),SLOW_LIBS="$(FAST_LIBS)") \
 	  $(PNR_RUN) -log $(TIMING_DIR)/$(2).log flow/timing.tcl > /dev/null 2>&1 || \
 	  (grep -E 'STAGE FAIL|Error|ERROR' $(TIMING_DIR)/$(2).log | head -20; tail -5 $(TIMING_DIR)/$(2).log; exit 1)
 	@grep '^timing:' $(TIMING_DIR)/$(2).log | sed 's/^timing: //' > $(TIMING_DIR)/$(2).summary
@@ -264,6 +265,7 @@ $(TIMING_DIR)/capture_%.rpt: $(STAGE_DIR)/9_cts.odb constraints/capture.sdc $(TI
 # smaller with the fast ones. make signoff must have run on this layout
 # first. Each corner is a session of its own.
 CAPTURE_STAGE         = $(FINAL_STAGE)
+CAPTURE_SDC           = constraints/capture.sdc
 CAPTURE_PARASITICS    = $(SIGNOFF_OUT)/parasitics
 PARASITICS_slow       = $(CAPTURE_PARASITICS)/slow_1p08V_125C.spef
 PARASITICS_fast       = $(CAPTURE_PARASITICS)/fast_1p32V_m40C.spef
@@ -293,13 +295,43 @@ $(TIMING_DIR)/capture_routed_$(1).rpt $(TIMING_DIR)/shift_reset_$(1).rpt: export
 $(TIMING_DIR)/capture_routed_$(1).rpt: export TIMING_CROSSING_PATHS = 5
 $(TIMING_DIR)/shift_reset_$(1).rpt: export TIMING_RESET_INPUT = $(SHIFT_RESET_INPUT)
 
-$(TIMING_DIR)/capture_routed_$(1).rpt: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_$(1)) constraints/capture.sdc $(TIMING_INPUTS)
-	$$(call timing_run,capture,capture_routed_$(1),$(CAPTURE_STAGE),propagated,$(1))
+$(TIMING_DIR)/capture_routed_$(1).rpt: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_$(1)) $(CAPTURE_SDC) $(TIMING_INPUTS)
+	$$(call timing_run,capture,capture_routed_$(1),$(CAPTURE_STAGE),propagated,$(1),$(CAPTURE_SDC))
 
 $(TIMING_DIR)/shift_reset_$(1).rpt: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_$(1)) constraints/shift.sdc $(TIMING_INPUTS)
 	$$(call timing_run,shift,shift_reset_$(1),$(CAPTURE_STAGE),propagated,$(1))
 endef
 $(foreach corner,slow fast,$(eval $(call routed_timing_rule,$(corner))))
+
+# BAD ROUTED REPORTS
+# Each report runs again on a bad input in a folder of its own, and passes
+# only if it fails for the reason named: 5 ns of hold uncertainty between
+# clk and sample_clk, more than any path between them has, and rst_n
+# changing on the rising edge, which fails removal at the synchronizers.
+CAPTURE_BAD_SDC       = tests/cases/timing_bad/capture_hold.sdc
+SHIFT_RESET_BAD_INPUT = 10.0 0.0
+ROUTED_BAD_DIR        = $(TIMING_DIR)/bad
+
+.PHONY: capture-routed-bad shift-reset-bad
+capture-routed-bad:
+	@rm -rf $(ROUTED_BAD_DIR)/capture
+	@mkdir -p $(ROUTED_BAD_DIR)
+	@if $(MAKE) --no-print-directory TIMING_DIR=$(ROUTED_BAD_DIR)/capture CAPTURE_SDC=$(CAPTURE_BAD_SDC) \
+	    capture-routed > $(ROUTED_BAD_DIR)/capture.log 2>&1; then \
+	  echo "bad case capture-routed: the check passed"; exit 1; fi
+	@grep -q 'failing between clocks: setup [0-9]*, hold [1-9]' $(ROUTED_BAD_DIR)/capture.log || \
+	  { echo "bad case capture-routed: failed for another reason"; tail -5 $(ROUTED_BAD_DIR)/capture.log; exit 1; }
+	@grep 'failing' $(ROUTED_BAD_DIR)/capture.log
+
+shift-reset-bad:
+	@rm -rf $(ROUTED_BAD_DIR)/shift_reset
+	@mkdir -p $(ROUTED_BAD_DIR)
+	@if $(MAKE) --no-print-directory TIMING_DIR=$(ROUTED_BAD_DIR)/shift_reset SHIFT_RESET_INPUT="$(SHIFT_RESET_BAD_INPUT)" \
+	    shift-reset > $(ROUTED_BAD_DIR)/shift_reset.log 2>&1; then \
+	  echo "bad case shift-reset: the check passed"; exit 1; fi
+	@grep -q 'removal WNS -[0-9.]* ns, [1-9][0-9]* failing' $(ROUTED_BAD_DIR)/shift_reset.log || \
+	  { echo "bad case shift-reset: failed for another reason"; tail -5 $(ROUTED_BAD_DIR)/shift_reset.log; exit 1; }
+	@grep 'failing' $(ROUTED_BAD_DIR)/shift_reset.log
 
 PICTURE_PNG ?= $(BUILD)/layout.png
 picture: $(STAGE_DIR)/8_detail.odb
