@@ -278,16 +278,24 @@ ROUTED_TIMING_THREADS = 2
 # itself, removal at the synchronizers' own flops fails by about 1.8 ns.
 SHIFT_RESET_INPUT = 10.0 5.0
 
+# Both reports fail on any endpoint with negative slack at either corner,
+# between the clocks, at the rst_n clears or anywhere else.
+routed_verdict = for summary in $(1); do \
+	  grep -q ' failing endpoints: setup 0, hold 0$$' $$summary || { echo "$(2): failing endpoints in $$summary"; exit 1; }; \
+	done
+
 .PHONY: capture-routed shift-reset
 capture-routed: $(TIMING_DIR)/capture_routed_slow.rpt $(TIMING_DIR)/capture_routed_fast.rpt
 	@for corner in slow fast; do \
 	  cat $(TIMING_DIR)/capture_routed_$$corner.summary; \
-	  sed -n '/^PATHS BETWEEN CLOCKS/,/^Startpoint/p' $(TIMING_DIR)/capture_routed_$$corner.rpt | grep -v '^Startpoint'; \
+	  sed -n '/^PATHS BETWEEN CLOCKS/,/^$$/p' $(TIMING_DIR)/capture_routed_$$corner.rpt; \
 	  sed -n '/^WORST PATHS BETWEEN CLOCKS/,/^$$/p' $(TIMING_DIR)/capture_routed_$$corner.rpt | grep -E 'slack|clk +sample_clk|sample_clk +clk'; \
 	done
+	@$(call routed_verdict,$(foreach corner,slow fast,$(TIMING_DIR)/capture_routed_$(corner).summary),capture-routed)
 
 shift-reset: $(TIMING_DIR)/shift_reset_slow.rpt $(TIMING_DIR)/shift_reset_fast.rpt
 	@cat $(TIMING_DIR)/shift_reset_slow.summary $(TIMING_DIR)/shift_reset_fast.summary
+	@$(call routed_verdict,$(foreach corner,slow fast,$(TIMING_DIR)/shift_reset_$(corner).summary),shift-reset)
 
 define routed_timing_rule
 $(TIMING_DIR)/capture_routed_$(1).rpt $(TIMING_DIR)/shift_reset_$(1).rpt: private THREADS = $(ROUTED_TIMING_THREADS)

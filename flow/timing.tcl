@@ -165,6 +165,8 @@ proc crossing_figures {kind launch capture} {
   return [list $worst $failing [llength $paths]]
 }
 
+# The table also sums the failing endpoints of each check over all pairs.
+set crossing_failing [dict create max 0 min 0]
 proc crossing_table {} {
   set lines [list [format "%-11s %-11s %-6s %9s %8s %9s" launch capture check worst_ns failing endpoints]]
   set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
@@ -175,11 +177,36 @@ proc crossing_table {} {
         set figures [crossing_figures $kind $launch $capture]
         if {![llength $figures]} continue
         lassign $figures worst failing endpoints
+        dict incr ::crossing_failing $kind $failing
         lappend lines [format "%-11s %-11s %-6s %9.3f %8d %9d" $launch $capture \
           [expr {$kind eq "max" ? "setup" : "hold"}] $worst $failing $endpoints]
       }
     }
   }
+  return [join $lines "\n"]
+}
+
+# Endpoints with negative slack, each once with its worst path. Setup takes
+# recovery along, and hold removal.
+proc failing_endpoints {kind} {
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    set slack [get_property $path_end slack]
+    if {$slack >= 0} continue
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {![dict exists $worst $end] || $slack < [dict get $worst $end]} { dict set worst $end $slack }
+  }
+  return [lsort -real -index 1 [lmap {end slack} $worst { list $end $slack }]]
+}
+
+proc failing_table {failing} {
+  set lines [list [format "%-8s  %s" slack endpoint]]
+  foreach entry [lrange $failing 0 19] {
+    lassign $entry end slack
+    lappend lines [format "%8.3f  %s" $slack $end]
+  }
+  if {[llength $failing] > 20} { lappend lines "and [expr {[llength $failing] - 20}] more" }
   return [join $lines "\n"]
 }
 
@@ -191,6 +218,9 @@ set hold_tns [total_negative_slack -min]
 set summary [format "%-14s setup WNS %8.3f ns TNS %10.3f ns   hold WNS %8.3f ns TNS %10.3f ns" \
   $report_name $setup_wns $setup_tns $hold_wns $hold_tns]
 
+set failing_setup [failing_endpoints max]
+set failing_hold [failing_endpoints min]
+
 set report [open $out/$report_name.rpt w]
 puts $report "mode $mode, constraints $sdc_file, stage $::env(TIMING_STAGE), $::env(TIMING_CORNER) corner,\
   $parasitics, $::env(TIMING_CLOCKS) clocks"
@@ -198,11 +228,16 @@ puts $report $summary
 puts $report "\nWORST SETUP PATHS\n[path_table max]"
 puts $report "\nWORST HOLD PATHS\n[path_table min]"
 puts $report "\nPATHS BETWEEN CLOCKS\n[crossing_table]"
+puts $report "\nFAILING SETUP AND RECOVERY ENDPOINTS\n[failing_table $failing_setup]"
+puts $report "\nFAILING HOLD AND REMOVAL ENDPOINTS\n[failing_table $failing_hold]"
 close $report
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $out/$report_name.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $out/$report_name.rpt
 puts "timing: $summary"
+puts "timing: $report_name failing endpoints: setup [llength $failing_setup], hold [llength $failing_hold]"
+puts "timing: $report_name failing between clocks: setup [dict get $crossing_failing max],\
+  hold [dict get $crossing_failing min]"
 
 # WORST PATHS BETWEEN CLOCKS
 if {[info exists ::env(TIMING_CROSSING_PATHS)]} {
@@ -252,7 +287,7 @@ if {$reset_input ne ""} {
       if {$slack < 0} { incr failing }
     }
     lappend lines [format "%-8s %8.3f %8d %9d  %s" $check $worst $failing [llength $paths] $worst_end]
-    lappend figures "$check WNS [format %.3f $worst] ns over [llength $paths] endpoints ($clears clears)"
+    lappend figures "$check WNS [format %.3f $worst] ns, $failing failing of [llength $paths] endpoints ($clears clears)"
   }
   set report [open $out/$report_name.rpt a]
   puts $report "\nRESET FROM THE PAD\nrst_n input delay $reset_input ns against clk, as the tester drives it\n[join $lines \n]"
