@@ -29,6 +29,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # The board loads every output with 10 pF, as the transceiver does.
 set_load 10.0 [all_outputs]
+# The JTAG header trace is shorter than the board loads of the other outputs.
+set_load 5.0 [get_ports tdo]
 set_max_fanout 8 [current_design]
 
 # The transceiver pads drive their 10 pF with edges near 3.8 ns at the slow
