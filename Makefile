@@ -341,6 +341,30 @@ shift-reset-bad:
 	  { echo "bad case shift-reset: failed for another reason"; tail -5 $(ROUTED_BAD_DIR)/shift_reset.log; exit 1; }
 	@grep 'failing' $(ROUTED_BAD_DIR)/shift_reset.log
 
+# The signed func constraints on the routed layout with 1.5 ns more on each
+# SPI input path and 15 pF on spi_miso, beyond what the host timing of the
+# interface allows. The report must fail at setup, at the SPI synchronizers
+# and spi_miso alone.
+SPI_BAD_SDC = tests/cases/timing_bad/spi_board.sdc
+SPI_BAD_REPORT = spi_bounds_slow
+
+.PHONY: spi-bounds-bad
+spi-bounds-bad: private THREADS = $(ROUTED_TIMING_THREADS)
+spi-bounds-bad: private TIMING_DIR := $(ROUTED_BAD_DIR)/spi
+spi-bounds-bad: export TIMING_SPEF = $(PARASITICS_slow)
+spi-bounds-bad: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_slow)
+	@rm -rf $(TIMING_DIR)
+	$(call timing_run,func,$(SPI_BAD_REPORT),$(CAPTURE_STAGE),propagated,slow,$(SPI_BAD_SDC))
+	@cat $(TIMING_DIR)/$(SPI_BAD_REPORT).summary
+	@if grep -q ' failing endpoints: setup 0, hold 0$$' $(TIMING_DIR)/$(SPI_BAD_REPORT).summary; then \
+	  echo "bad case spi-bounds: the timing passed"; exit 1; fi
+	@sed -n '/^FAILING SETUP/,/^$$/p' $(TIMING_DIR)/$(SPI_BAD_REPORT).rpt | sed -e '1,2d' -e '/^$$/d' > $(TIMING_DIR)/failing.txt
+	@cat $(TIMING_DIR)/failing.txt
+	@grep -q ' failing endpoints: setup [0-9]*, hold 0$$' $(TIMING_DIR)/$(SPI_BAD_REPORT).summary && \
+	  grep -q ' spi_miso$$' $(TIMING_DIR)/failing.txt && grep -q 'u_sync_sck\.stage1' $(TIMING_DIR)/failing.txt && \
+	  ! grep -v -E ' (spi_miso|u_core\.u_spi_slave\.u_sync_(sck|cs_n|mosi)\.stage1\S*/D)$$' $(TIMING_DIR)/failing.txt || \
+	  { echo "bad case spi-bounds: failed for another reason"; exit 1; }
+
 PICTURE_PNG ?= $(BUILD)/layout.png
 picture: $(STAGE_DIR)/8_detail.odb
 	PICTURE_DEF=$(STAGE_DIR)/8_detail.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
