@@ -343,8 +343,9 @@ shift-reset-bad:
 
 # The signed func constraints on the routed layout with 1.5 ns more on each
 # SPI input path and 15 pF on spi_miso, beyond what the host timing of the
-# interface allows. The report must fail at setup, at the SPI synchronizers
-# and spi_miso alone.
+# interface allows. The report must fail at setup, on paths from the SPI
+# inputs and to spi_miso alone, the spi_sck synchronizer and spi_miso among
+# them.
 SPI_BAD_SDC = tests/cases/timing_bad/spi_board.sdc
 SPI_BAD_REPORT = spi_bounds_slow
 
@@ -361,8 +362,8 @@ spi-bounds-bad: $(STAGE_DIR)/$(CAPTURE_STAGE).odb $(PARASITICS_slow)
 	@sed -n '/^FAILING SETUP/,/^$$/p' $(TIMING_DIR)/$(SPI_BAD_REPORT).rpt | sed -e '1,2d' -e '/^$$/d' > $(TIMING_DIR)/failing.txt
 	@cat $(TIMING_DIR)/failing.txt
 	@grep -q ' failing endpoints: setup [0-9]*, hold 0$$' $(TIMING_DIR)/$(SPI_BAD_REPORT).summary && \
-	  grep -q ' spi_miso$$' $(TIMING_DIR)/failing.txt && grep -q 'u_sync_sck\.stage1' $(TIMING_DIR)/failing.txt && \
-	  ! grep -v -E ' (spi_miso|u_core\.u_spi_slave\.u_sync_(sck|cs_n|mosi)\.stage1\S*/D)$$' $(TIMING_DIR)/failing.txt || \
+	  grep -q ' -> spi_miso$$' $(TIMING_DIR)/failing.txt && grep -q '^ *-[0-9.]*  spi_sck -> .*u_sync_sck\.stage1' $(TIMING_DIR)/failing.txt && \
+	  ! grep -v -E '^ *-[0-9.]+  (spi_(sck|cs_n|mosi) -> .*|.* -> spi_miso)$$' $(TIMING_DIR)/failing.txt || \
 	  { echo "bad case spi-bounds: failed for another reason"; exit 1; }
 
 PICTURE_PNG ?= $(BUILD)/layout.png

@@ -186,8 +186,8 @@ proc crossing_table {} {
   return [join $lines "\n"]
 }
 
-# Endpoints with negative slack, each once with its worst path. Setup takes
-# recovery along, and hold removal.
+# Endpoints with negative slack, each once with the start of its worst
+# path. Setup takes recovery along, and hold removal.
 proc failing_endpoints {kind} {
   set worst [dict create]
   foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 \
@@ -195,16 +195,17 @@ proc failing_endpoints {kind} {
     set slack [get_property $path_end slack]
     if {$slack >= 0} continue
     set end [get_full_name [get_property $path_end endpoint]]
-    if {![dict exists $worst $end] || $slack < [dict get $worst $end]} { dict set worst $end $slack }
+    if {[dict exists $worst $end] && $slack >= [lindex [dict get $worst $end] 0]} continue
+    dict set worst $end [list $slack [get_full_name [get_property $path_end startpoint]]]
   }
-  return [lsort -real -index 1 [lmap {end slack} $worst { list $end $slack }]]
+  return [lsort -real -index 1 [lmap {end figures} $worst { list $end {*}$figures }]]
 }
 
 proc failing_table {failing} {
-  set lines [list [format "%-8s  %s" slack endpoint]]
+  set lines [list [format "%-8s  %s -> %s" slack startpoint endpoint]]
   foreach entry [lrange $failing 0 19] {
-    lassign $entry end slack
-    lappend lines [format "%8.3f  %s" $slack $end]
+    lassign $entry end slack start
+    lappend lines [format "%8.3f  %s -> %s" $slack $start $end]
   }
   if {[llength $failing] > 20} { lappend lines "and [expr {[llength $failing] - 20}] more" }
   return [join $lines "\n"]
