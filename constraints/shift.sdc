@@ -64,20 +64,34 @@ set_input_delay 0.0 -clock tck [get_ports trst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
-# HOST PORT AND RESET
-# The SPI inputs are sampled by two-flop synchronizers on clk, and the reset
-# enters through a reset synchronizer. Each input is bounded to one core clock
-# period, and none has a hold check.
-set_input_delay 0.0 -clock clk [get_ports {spi_sck spi_cs_n spi_mosi rst_n}]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {spi_sck spi_cs_n spi_mosi rst_n}]
-set_false_path -hold -from [get_ports {spi_sck spi_cs_n spi_mosi rst_n}]
+# HOST PORT
+# The SPI inputs are oversampled on clk through two-flop synchronizers, so
+# they keep no phase to clk. The host's setup and hold for spi_mosi and its
+# setup for spi_miso are derived from the bounds here, which replace the
+# clocked checks. Each input reaches its first synchronizer flop within
+# 2.0 ns, setup included, and no sooner than that flop's hold time.
+set_input_delay 0.0 -clock clk [get_ports {spi_sck spi_cs_n spi_mosi}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports {spi_sck spi_cs_n spi_mosi}] -to [get_clocks clk]
+set_min_delay 0.0 -ignore_clock_latency -from [get_ports {spi_sck spi_cs_n spi_mosi}] -to [get_clocks clk]
 
-# spi_miso and irq are read by the host through its own synchronizers, a
-# bounded number of clk cycles after spi_sck falls. They are bounded to one
-# core clock period from their launching register.
+# spi_miso changes 3 to 4 clk cycles after spi_sck falls, and the host
+# samples it at the next rising edge of spi_sck. For the same host timing it
+# reaches its pin within 6.1 ns of its flop's clock, and never before it.
 set_output_delay 0.0 -clock clk [get_ports {spi_miso irq}]
-set_max_delay 8.695 -ignore_clock_latency -to [get_ports {spi_miso irq}]
-set_false_path -hold -to [get_ports {spi_miso irq}]
+set_max_delay 6.1 -ignore_clock_latency -to [get_ports {spi_miso}]
+set_min_delay 0.0 -ignore_clock_latency -to [get_ports {spi_miso}]
+
+# irq is a level that the host takes through its own synchronizer. It is
+# bounded to one core clock period from its register, without a hold check.
+set_max_delay 8.695 -ignore_clock_latency -to [get_ports {irq}]
+set_false_path -hold -to [get_ports {irq}]
+
+# RESET
+# rst_n enters through a reset synchronizer in each domain. It is bounded to
+# one core clock period and has no hold check.
+set_input_delay 0.0 -clock clk [get_ports {rst_n}]
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n}]
+set_false_path -hold -from [get_ports {rst_n}]
 
 # SCAN PORT
 set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]

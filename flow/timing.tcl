@@ -12,9 +12,10 @@ set out $::env(TIMING_DIR)
 file mkdir $out
 
 # RESET AGAINST THE SHIFT CLOCK
-# For the reset report, rst_n leaves the host port's bound and hold cut in a
-# copy of the constraints, and gets a tester delay against clk, so that its
-# release is checked for recovery and removal at every clear it reaches.
+# For the reset report, rst_n leaves its bound and hold cut in a copy of the
+# constraints, and gets a tester delay against clk, so that its release is
+# checked for recovery and removal at every clear it reaches. A line that
+# names rst_n alone is left out.
 set reset_input [expr {[info exists ::env(TIMING_RESET_INPUT)] ? $::env(TIMING_RESET_INPUT) : ""}]
 if {$reset_input ne ""} {
   set source [open $sdc_file]
@@ -27,6 +28,7 @@ if {$reset_input ne ""} {
     if {[regexp {^set_(max_delay|false_path|input_delay) .*get_ports \{[^\}]*\mrst_n\M} $line]} {
       regsub {\s*\mrst_n\M} $line {} line
       incr taken
+      if {[regexp {get_ports \{\s*\}} $line]} continue
     }
     puts $copy $line
   }
