@@ -182,15 +182,32 @@ the edge of ``spi_sck`` can be caught, which is one ``clk`` period plus the diff
 of the two input paths.
 
 ``spi_miso`` changes at the third ``clk`` edge after the first synchronizer flop has
-caught the falling edge, 3 to 4 ``clk`` cycles after the edge reaches that flop. The
-interface specification counts those cycles (at most 35 ns). At the pins the input
-path and the output flop and pad add to them.
+caught the falling edge, 3 to 4 ``clk`` cycles after the edge reaches that flop. At
+the pins the input path and the output flop and pad add to them.
 
-The input paths from the pad to the first synchronizer flop, setup included, are
-1.52 ns for ``spi_sck`` and 1.62 ns for ``spi_mosi`` at the slow corner, and at most
-0.65 ns at the fast one. The ``spi_miso`` flop reaches its pin within 5.72 ns of its
-clock edge at the slow corner (release run). The kit's I/O Liberty gives these
-pad delays:
+The constraints of every signed mode bound the pad paths, and sign-off checks the
+bounds at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``: pin to the first synchronizer flop,
+       its setup included
+     - at most 2.0 ns, and no shorter than the flop's hold time
+   * - ``spi_miso``: clock pin of its flop to the pin, 10 pF
+     - 0 to 6.1 ns
+
+The figures below follow from these bounds. The latest ``spi_miso`` change is
+4 x 8.695 + 2.0 + 6.1 = 42.9 ns after the falling edge of ``spi_sck`` and the
+earliest 3 x 8.695 = 26.1 ns. ``spi_mosi`` must be steady from 2.0 ns before the
+rising edge, its own bound, to 10.7 ns after it, one ``clk`` period and the
+``spi_sck`` bound. The derivation takes the synchronizer flops and the ``spi_miso``
+flop at one clock arrival. No constraint checks the difference, and the 7 ns of
+``spi_miso`` setup leave 0.12 ns for it. The bounds also assume the drive-4 edges of
+section Clocks, and a slower host edge adds its pad delay to every input path. The
+kit's I/O Liberty gives these pad delays:
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +240,20 @@ At 10 MHz with a symmetric ``spi_sck`` the figures at the chip's pins are:
    * - ``spi_mosi`` hold after the rising edge
      - 11 ns needed, 50 ns given
    * - ``spi_miso`` change after the falling edge
-     - 28 to 43 ns
+     - 26 to 43 ns
    * - ``spi_miso`` setup at the host's rising edge, 50 ns low
      - 7 ns
    * - ``spi_miso`` hold after the host's rising edge
-     - 78 ns
+     - 76 ns
 
 The setup and hold needed are derived, not simulated with delays. Board traces and the
 host's own input setup come out of the 7 ns of ``spi_miso`` setup. A host that needs
 more lengthens the low phase of ``spi_sck``, which adds to the setup one for one.
 
 ``irq`` is a level, active high, the OR of ``IRQ_STATUS & IRQ_MASK`` registered on
-``clk``, and 0 while ``rst_n`` is low. It reaches its pin within 5.72 ns of its clock
-edge at the slow corner (release run). It is asynchronous to the host, which takes
-it as a level interrupt and clears the status bits by writing 1 to them.
+``clk``, and 0 while ``rst_n`` is low. Its constraint bounds it to reach its pin within
+one ``clk`` period (8.695 ns) of its clock edge. It is asynchronous to the host, which
+takes it as a level interrupt and clears the status bits by writing 1 to them.
 
 Transceiver port
 ----------------

@@ -45,8 +45,8 @@ Ports
      - north
      - out
      - ``clk``
-     - SPI data out, changes 3 to 4 ``clk`` cycles (at most 35 ns) after the falling edge
-       of ``spi_sck``
+     - SPI data out, changes 3 to 4 ``clk`` cycles after the falling edge of ``spi_sck``,
+       26 to 43 ns at the pins
    * - ``irq``
      - north
      - out
@@ -167,8 +167,9 @@ high and low for at least 45 ns each, ``spi_cs_n`` must fall at least 50 ns befo
 first rising edge of ``spi_sck`` and rise at least 50 ns after its last falling edge,
 and ``spi_cs_n`` stays high for at least 100 ns between frames. With ``spi_sck`` low
 for 50 ns the host samples ``spi_miso`` at least 7 ns after it has changed at the pin.
-The integration notes derive that figure from 4 ``clk`` cycles, the input pad and
-synchronizer setup (1.54 ns) and the output flop and pad (5.74 ns) at the slow corner.
+The integration notes (section Host SPI) derive that figure from 4 ``clk`` cycles and
+the constrained bounds of the ``spi_sck`` input path (2.0 ns) and the ``spi_miso``
+output path (6.1 ns).
 
 A frame that starts while ``rst_n`` is low, or whose ``spi_cs_n`` falls before the
 third rising edge of ``clk`` after ``rst_n`` rises, is ignored until ``spi_cs_n``
