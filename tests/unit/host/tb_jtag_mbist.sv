@@ -262,17 +262,18 @@ module tb_jtag_mbist;
     run_bist(pass_all, "march after two cut by rst_n");
   endtask
 
-  // rst_n over the start handshake, 20 ns a step from 100 ns before the request rises
+  // rst_n over the start handshake, one clk cycle a step from 100 ns before the request
+  // rises to 400 ns after it
   task automatic reset_over_handshake();
     logic [31:0] captured;
     tap_fresh();
-    for (int step = 0; step < 25; step++) begin
+    for (int step = 0; step < 58; step++) begin
       fork
         start_march();
         begin
           // the request rises at the 28th rising edge of tck
           repeat (27) @(posedge tck);
-          #(real'(step) * 20.0);
+          #(real'(step) * 8.695);
           pulse_rst();
         end
       join
@@ -364,9 +365,7 @@ module tb_jtag_mbist;
 
     // start and done across a stopped tck, rst_n and a TAP reset
     march_without_tck();
-    failing_march_reset(10.0);
-    failing_march_reset(110.0);
-    failing_march_reset(190.0);
+    for (int offset = 10; offset < 360; offset += 50) failing_march_reset(real'(offset));
     cut_marches();
     reset_over_handshake();
     start_after_tap_reset();
