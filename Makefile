@@ -458,7 +458,7 @@ check-mutant-proofs-bad:
 	! $(MUTANT_PROOF_RUN) tests/checks/mutant_proofs_bad.toml --work $(CHECKS)/mutant_proofs_bad \
 	  > $(CHECKS)/bad/mutant_proofs.log
 	cat $(CHECKS)/bad/mutant_proofs.log
-	grep -q "^FAIL  proof bad 2: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
+	grep -q "^FAIL  proof bad tap: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
 	grep -q "^FAIL  proof bad 32: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
 	grep -q "^FAIL  fact bad 12: u_fft16.job_phases is not the constant 23" $(CHECKS)/bad/mutant_proofs.log
 
