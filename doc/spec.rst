@@ -690,10 +690,9 @@ full load. Its netlist (1.032 mm2 of standard cells) gives the same side. ``8dd0
 packs the correlator's register arrays, so that sign-off's RTL comparison pairs their
 registers by name. ``1ebb15a`` (release 1.1) holds the memory enables off in scan shift,
 because the power check of release 1.0 found the shift above full load, and takes the
-IDCODE version from tie cells. Release 1.1 is a functional ECO on the layout of release
-1.0, so the floorplan stays as it was. ``rtl/`` holds the RTL of release 1.0, and release
-1.1's change stands as the patch ``eco/release-1.1.patch``, which the build applies to a
-copy.
+IDCODE version from tie cells. Release 1.1 was made as a functional ECO on the layout of
+release 1.0. Release 1.2 is a new layout of the present RTL on the same floorplan
+settings.
 
 .. list-table::
    :header-rows: 1
@@ -737,10 +736,9 @@ growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signof
   a group already placed. A group holds an inverter, a buffer, a 2-input NAND, a
   2-input NOR, an AND-OR-invert, an OR-AND-invert, a 2:1 mux, a non-scan flip-flop with
   reset and three tie-low cells that hold every input. Their outputs are left open and
-  their instance names contain ``spare``. Every point of the core's rows lies within
-  about 200 um of each kind. The flip-flop and the mux reach 222 um and 210 um in the
-  channel between the two ``u_part`` macros, which release 1.0's cells fill with no
-  free run wide enough for them.
+  their instance names contain ``spare``. The groups are planned on the detailed
+  placement and legalized at the start of the clock tree stage, and every point of the
+  core's rows lies within about 200 um of each kind.
 * Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid has a core ring
   on TopMetal1 and TopMetal2 fed from the supply pads, Metal1 rails, TopMetal1 straps
   every 25.2 um and TopMetal2 straps every 50.4 um. The macros' supply bars are Metal4
