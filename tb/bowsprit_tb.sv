@@ -268,7 +268,8 @@ module bowsprit_tb;
         fail($sformatf("trx_agc %0d while the AGC is disabled with manual gain %0d (later cases counted at the end)",
                        trx_agc, agc_expected));
     end
-    if (checks_on && rst_n && agc_enabled && !fe_resetting)
+    // the move from the old manual gain to the one written with the enable is no step
+    if (checks_on && rst_n && agc_enabled && !fe_resetting && trx_agc !== agc_level)
       agc_step_seen();
   end
 
@@ -374,10 +375,10 @@ module bowsprit_tb;
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
     if (address == AGC_CTRL) begin
       agc_check_steps("AGC_CTRL written");
-      if (value[8]) begin
-        agc_enabled = 1;
+      agc_enabled = value[8];
+      if (value[8])
         agc_restart(1024, value[4:0]);
-      end else
+      else
         agc_expected = value[4:0];
     end
     if (address == AGC_LIMITS)
@@ -386,8 +387,6 @@ module bowsprit_tb;
     spi_write(3'd0, address, 1);
     if (address == IRQ_MASK)
       irq_mask_value = value;
-    if (address == AGC_CTRL && !value[8])
-      agc_enabled = 0;
     if (address == AGC_CTRL && value[8])
       agc_restart(1024, value[4:0]);
   endtask
@@ -1146,7 +1145,8 @@ module bowsprit_tb;
   endfunction
 
   // RUN: IDLE (DR-5)
-  // Nothing runs and no frame is sent inside the window; a START over SPI then wakes the chip.
+  // Nothing runs and no frame is sent inside the window. The AGC is then started with the
+  // front end off and on, and an untimed START over SPI wakes the chip after a stop.
   task automatic run_idle();
     logic [31:0] value;
     realtime idle_start;
@@ -1167,9 +1167,75 @@ module bowsprit_tb;
       fail($sformatf("trx_agc %0d in idle", trx_agc));
     reg_read(STATUS, value);
     expect_bits("STATUS after idle", value, 32'hFFFF7F, 32'h0);
-    run_search(0, "search after idle");
+    agc_start_gain();
+    search_after_strobe_stop("search after idle");
     check_list(0, "search after idle");
     check_acc(0, "search after idle");
+  endtask
+
+  // FRONT-END GATE: AGC START AND HELD SAMPLES
+  // Waits so that a register write begun on return acts, at the 48th rising edge of
+  // spi_sck, offset_ns after the sample_clk edge that registers raw sample raw.
+  task automatic wait_write_slot(input longint raw, input realtime offset_ns);
+    if (source.raw_next > raw - 255)
+      fail($sformatf("the bench reached raw sample %0d too late for a write at raw sample %0d", source.raw_next, raw));
+    wait_raw(raw - 255);
+    #(256.0 * sample_period - spi.setup_ns - 47.0 * (spi.low_ns + spi.high_ns) + offset_ns);
+  endtask
+
+  task automatic check_agc_start(input logic [4:0] gain, input string what);
+    logic [31:0] value;
+    repeat (64) @(posedge sample_clk);
+    if (trx_agc !== gain)
+      fail($sformatf("%s: trx_agc %0d with the AGC enabled from manual gain %0d", what, trx_agc, gain));
+    reg_read(AGC_GAIN, value);
+    expect_equal({what, ": AGC_GAIN"}, value, {27'd0, gain});
+  endtask
+
+  // The front end is left on.
+  task automatic agc_start_gain();
+    // gain written before the enable, gate closed since rst_n
+    reg_write(AGC_CTRL, 32'h07);
+    repeat (12) @(posedge sample_clk);
+    if (trx_agc !== 5'd7)
+      fail($sformatf("trx_agc %0d with manual gain 7", trx_agc));
+    reg_write(AGC_CTRL, 32'h107);
+    check_agc_start(5'd7, "AGC enabled with the front end off since rst_n");
+    reg_write(FE_CTRL, 32'h1);
+    check_agc_start(5'd7, "front end started with the AGC enabled");
+
+    // gain written with the enable, gate open
+    reg_write(AGC_CTRL, 32'h0F);
+    repeat (2000) @(posedge clk);
+    reg_write(AGC_CTRL, 32'h105);
+    check_agc_start(5'd5, "AGC enabled with a new manual gain, front end on");
+    reg_write(AGC_CTRL, 32'h10);
+  endtask
+
+  // The running front end is stopped so that its gate closes right after a decimation
+  // strobe. Only the last stop before the START can leave a held sample, because any
+  // later opening of the gate writes it, so the stop is placed rather than swept.
+  task automatic search_after_strobe_stop(input string what);
+    logic [31:0] value;
+    longint      count_at_start;
+    reg_write(CAPTURE_MODE, 32'h0);
+
+    // stop in the middle of the window that closes the gate at the strobe edge
+    wait_write_slot(16 * (longint'(cfg(23)) - 43), 2.0 * clk_period);
+    reg_write(FE_CTRL, 32'h0);
+
+    // untimed START 40 samples later, in the middle of the window whose first pushed
+    // sample after the wake-up is the search's CAPTURE_AT
+    wait_write_slot(16 * (longint'(cfg(23)) - 3) + 7, sample_period / 2.0);
+    start_search(START);
+    count_at_start = current_block();
+    wait_events(SEARCH_DONE, 30ms, what);
+    events_seen &= ~(SEARCH_DONE | CAPTURE_DONE);
+    reg_read(STATUS, value);
+    expect_bits({what, ": STATUS after SEARCH_DONE"}, value, SEARCH_BUSY | LIST_VALID | CAPTURING, LIST_VALID);
+    reg_read(LIST_C1, value);
+    if (longint'(value) < count_at_start || longint'(value) > count_at_start + 4)
+      fail($sformatf("%s: C_1 %0d with the live count at %0d when START was written", what, value, count_at_start));
   endtask
 
   // RUN: TRACK (DR-8, DR-22)
