@@ -481,7 +481,8 @@ phase and the pad registers, and the TAP stay clocked in idle. Every other unit 
    * - Gate
      - Open while
    * - front end (decimators, AGC, FIFO write side)
-     - a search, a channel armed or running, or ``FE_CTRL.ON``
+     - a search, a channel armed or running, or ``FE_CTRL.ON``, and until a sample formed
+       before it closes is stored
    * - search units (snapshot, rotator, correlators, partials, FFT, power, sort,
        search control datapath)
      - a search runs or the BIST runs

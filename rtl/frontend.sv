@@ -114,8 +114,11 @@ module frontend (
     end
   end
 
-  // The gate stays open through the handshake so that the clear reaches the gated registers.
-  assign gate_enable = enable_sync | reset_req_sync | fe_clear | fe_reset_ack;
+  // The gate stays open through the handshake so that the clear reaches the gated registers,
+  // and while push is high, so that the sample is stored and push falls before the clock
+  // stops. A push held on the stopped clock would be stored at the next opening as a stale
+  // first sample.
+  assign gate_enable = enable_sync | reset_req_sync | fe_clear | fe_reset_ack | push;
 
   // Restart warm-up after a closed gate or a clear.
   logic restart;
