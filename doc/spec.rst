@@ -171,7 +171,10 @@ The AGC counts, over windows of 1,024 decimated samples, the I and Q values whos
 magnitude is 4 or more (``s <= -4`` or ``s >= 4``), 0 to 2,048 a window. The windows
 count the samples that are pushed into ``sample_fifo``. They start when the AGC is
 enabled, from the manual gain, and after every front-end reset, from the reset gain
-of 16. At the end of a
+of 16. The enable and the manual gain cross into ``sample_clk`` together, so the AGC
+starts from the manual gain written with the enable, whether or not the front end
+runs. The first window starts with the first or the second sample pushed after the
+write that enables the AGC. At the end of a
 window the gain word drops by one if the count is above ``AGC_HIGH`` and rises by one
 if it is below ``AGC_LOW``, within 0 to 31. ``trx_agc`` resets to 16 and holds the
 manual value of ``AGC_CTRL`` while the AGC is disabled. The AGC settings are static: the

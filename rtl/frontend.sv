@@ -45,21 +45,31 @@ module frontend (
 
   assign agc_manual_word = agc_manual_sync ^ 5'b10000;
 
-  // MANUAL GAIN
-  // The manual word crosses bit by bit and is taken only after two equal samples. A write
-  // that lands between the synchronizer bits then never reaches the pads.
+  // MANUAL GAIN AND ENABLE
+  // The manual word and the enable cross bit by bit and are taken together, only after two
+  // equal samples of both. A write that lands between the synchronizer bits then never
+  // reaches the pads, and the enable never arrives ahead of the gain written with it.
   logic [4:0] manual_previous;
   logic [4:0] manual_stable;
+  logic enable_previous;
+  logic enable_stable;
+  logic agc_running;         // a cycle after enable_stable, once agc_gain holds the manual gain
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       manual_previous <= 5'd16;
       manual_stable <= 5'd16;
+      enable_previous <= 1'b0;
+      enable_stable <= 1'b0;
+      agc_running <= 1'b0;
     end else begin
       manual_previous <= agc_manual_word;
-      if (agc_manual_word == manual_previous) begin
+      enable_previous <= agc_enable_sync;
+      if (agc_manual_word == manual_previous && agc_enable_sync == enable_previous) begin
         manual_stable <= manual_previous;
+        enable_stable <= enable_previous;
       end
+      agc_running <= enable_stable;
     end
   end
 
@@ -117,8 +127,11 @@ module frontend (
   // The gate stays open through the handshake so that the clear reaches the gated registers,
   // and while push is high, so that the sample is stored and push falls before the clock
   // stops. A push held on the stopped clock would be stored at the next opening as a stale
-  // first sample.
-  assign gate_enable = enable_sync | reset_req_sync | fe_clear | fe_reset_ack | push;
+  // first sample. It also opens while the disabled AGC's gain word differs from the manual
+  // gain, so that the word loads with the front end off.
+  logic agc_load;
+
+  assign gate_enable = enable_sync | reset_req_sync | fe_clear | fe_reset_ack | push | agc_load;
 
   // Restart warm-up after a closed gate or a clear.
   logic restart;
@@ -252,6 +265,8 @@ module frontend (
   logic large_i;
   logic large_q;
 
+  assign agc_load = ~agc_running & (agc_gain != manual_stable);
+
   assign large_i = ($signed(rounded_i) >= 4'sd4) || ($signed(rounded_i) <= -4'sd4);
   assign large_q = ($signed(rounded_q) >= 4'sd4) || ($signed(rounded_q) <= -4'sd4);
 
@@ -264,7 +279,7 @@ module frontend (
       agc_samples <= 10'd0;
       agc_large <= 12'd0;
       agc_gain <= 5'd16;
-    end else if (!agc_enable_sync) begin
+    end else if (!agc_running) begin
       agc_samples <= 10'd0;
       agc_large <= 12'd0;
       agc_gain <= manual_stable;
@@ -296,7 +311,7 @@ module frontend (
   always_comb begin
     if (fe_clear) begin
       gain_next = 5'd16;
-    end else if (agc_enable_sync) begin
+    end else if (agc_running) begin
       gain_next = agc_gain;
     end else begin
       gain_next = manual_stable;

@@ -146,7 +146,7 @@ reason = "front-end reset request and acknowledge, and the front-end enable, eac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_regfile.agc_enable", "u_core.u_regfile.agc_manual"]
-reason = "AGC enable and manual gain; the gain word is taken only after two equal synchronized samples"
+reason = "AGC enable and manual gain, taken together only after two equal synchronized samples of both"
 
 [[crossing]]
 scheme = "synchroniser"
