@@ -60,7 +60,7 @@ set marked [unroute_markers [stage_path 12_finish_drc.rpt] 3]
 puts "eco: [llength $marked] nets at router markers unrouted"
 
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized.

@@ -14,6 +14,11 @@ SETUP_SLACK_MARGIN = 0.0
 HOLD_SLACK_MARGIN  = 0.1
 # On extracted wires the ECO pads only the ends that come near a miss.
 ECO_HOLD_MARGIN    = 0.02
+# Sign-off times the routed layout with 1.12 times the extracted RC, which the
+# flow's extraction does not scale. On the layout of d2bff83 the worst func
+# path (register file read) had +0.45 ns in the flow and -0.25 ns in sign-off,
+# so the ECO round repairs setup to 1.0 ns.
+ECO_SETUP_MARGIN   = 1.0
 
 # GLOBAL ROUTE
 # Capacity held back on each signal layer, heaviest on the crowded lower ones.
@@ -46,7 +51,7 @@ CELL_GDS      = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g
 FILL_TILE     = 400
 
 ROUTE_SETTINGS = SHIFT_SDC CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_TRUNK_BUFFER CTS_PORT_BUFFER MACRO_CLOCK_LEAD \
-  SAMPLE_CLOCK_INSERTION_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_MARGIN \
+  SAMPLE_CLOCK_INSERTION_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
   ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_METAL4 ROUTE_ADJUST_METAL5 \
   ROUTE_CONGESTION_ITERATIONS ROUTE_SEED ROUTE_TIME_LIMIT EXTRACTION_RULES ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
   KIT_DIR GDS_LAYER_MAP CELL_GDS FILL_TILE FAST_LIBS
@@ -134,7 +139,7 @@ gds: $(STAGE_DIR)/final.gds
 # ECO
 # A scripted round on the finished database for the last violations. It
 # writes its own database and DEF, and leaves the finish stage's as they are.
-STAMP_SETTINGS_eco = $(KIT_SETTINGS) FAST_LIBS SETUP_SLACK_MARGIN ECO_HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
+STAMP_SETTINGS_eco = $(KIT_SETTINGS) FAST_LIBS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
   ROUTE_SEED ROUTE_TIME_LIMIT EXTRACTION_RULES
 STAMP_INPUTS_eco   = flow/eco.tcl $(ROUTE_COMMON)
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.stamp $(STAGE_DIR)/12_finish.odb
