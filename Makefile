@@ -459,7 +459,7 @@ check-mutant-proofs-bad:
 	  > $(CHECKS)/bad/mutant_proofs.log
 	cat $(CHECKS)/bad/mutant_proofs.log
 	grep -q "^FAIL  proof bad tap: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
-	grep -q "^FAIL  proof bad 32: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
+	grep -q "^FAIL  proof bad 31: NOT equivalent" $(CHECKS)/bad/mutant_proofs.log
 	grep -q "^FAIL  fact bad 12: u_fft16.job_phases is not the constant 23" $(CHECKS)/bad/mutant_proofs.log
 
 check-scan-bad: $(STAGE_DIR)/8_detail.odb
