@@ -436,14 +436,9 @@ directions.
 Open items
 ----------
 
-Sign-off on the release 1.1 layout ends SIGNOFF PASS in ``make signoff`` and SIGNOFF FAIL
-in the release run, on the mutant check alone: a release counts only the design's own
-bench, which catches 25 of 30 mutants against 26 (``runs/release-1.1.rst``). On the
-slower machine of ``runs/release-1.1-clean-2.rst``, release 1.1's mutant item stands
-open under a pending row with a ``tool:`` reason (sign-off's proofs run under a fixed
-CPU limit; the project's own proofs show mutants 2, 12 and 32 equivalent), and its rtl
-check failed inside ``make signoff`` and passed when run alone on the same build. These
-points remain for integration and test:
+Release 1.2 is a new layout (``runs/release-1.2.rst``), and its sign-off figures are
+in that record. Figures in these notes that come from an earlier layout name its run.
+These points remain for integration and test:
 
 * The chip holds 53,745 logic cells by sign-off's count. That is above the
   requirements' figure of about 32,000 standard cells and within the specification's
@@ -455,9 +450,11 @@ points remain for integration and test:
 * A scan shift at 20 MHz draws 86.0% of full load. The specification sets no
   budget for it. The IR drop is judged at full load, which is above it.
 * 74 groups of spare cells stand over the rows for metal-only fixes (specification,
-  section Floorplan). The flip-flops and muxes nearest the middle of the channel between
-  ``u_part0`` and ``u_part1`` are 222 um and 210 um away, above the aim of about
-  200 um.
+  section Floorplan), each kind within 179 um of every row point in release 1.2.
+* Synthesis joins the loads of IDCODE version bits 1 to 3 onto one tie-low cell, and
+  the layout keeps six of the eight version tie cells. A metal-only change of the
+  version moves each changed bit's gate pin to the tie cell of the other value beside
+  the readers (specification, section DFT).
 * ``CHIP_ID`` does not follow a metal-only change of the IDCODE version.
 * The order of the two supplies at power-up, the pads with one supply missing and the
   IOVDD rail have not been analysed.

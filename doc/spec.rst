@@ -610,17 +610,19 @@ memories against 5.65 mW at full load (the power document, section Workloads).
 
 Bits 31 to 28 of the IDCODE are its version field, 1 in this release, so the IDCODE
 stays 0x1B05A001 (the interface specification, section JTAG). The field comes from tie
-cells in ``idcode_version``. Each bit has one ``sg13g2_tiehi`` and one ``sg13g2_tielo``
-placed side by side. The bit's net is wired to one of them, and the output of the other
-is left open. Synthesis and layout keep these cells and their nets.
+cells in ``idcode_version``, one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each bit.
+Synthesis reads their outputs as constants and joins the loads of bits 1 to 3 onto the
+tie-low cell of bit 1, so four gate pins read the field: one on bit 0's tie-high cell
+and three on that tie-low cell, side by side with them. The layout keeps six of the
+eight cells, and the four without a load (the tie-high cells of bits 1 to 3 and the
+tie-low cell of bit 0) stand about 550 um from the readers.
 
-A metal-only revision can set any version value by moving the connection of each
-changed bit from one tie cell to the other in the metal and via layers alone. The base
-layers (active, poly, implants and contacts) stay as they are. In this layout the
-reconnection is made on Metal1 and Metal2 with Via1. Such a revision therefore costs the
-masks of those layers, 3 masks, against a full mask set for a change in the base layers.
-A revision that also mends other logic with the spare cells (section Floorplan) may need
-more metal and via layers.
+A metal-only revision can set any version value by moving the gate pin of each changed
+bit to the net of the tie cell of the other value beside it, in the metal and via layers
+alone. The base layers (active, poly, implants and contacts) stay as they are. The
+reconnection is made on Metal1 and Metal2 with Via1, 3 masks against a full mask set for
+a change in the base layers. A revision that also mends other logic with the spare cells
+(section Floorplan) may need more metal and via layers.
 
 Size
 ----
