@@ -195,8 +195,9 @@ Second review of the plan
      - minor
      - The two clocks are timed as one pair in capture mode on the routed layout with
        extracted parasitics, so patterns may pulse both in one capture cycle.
-     - ``make capture-routed`` in ``make signoff``: no check fails at the slow or fast
-       corner (full sign-off 4).
+     - ``make capture-routed`` in ``make signoff`` fails on any failing endpoint at the
+       slow or fast corner, and ``capture-routed-bad`` shows it failing; none fails
+       on release 1.2 (release 1.2 record).
    * - DR-26
      - Sign-off's RTL comparison names the bits of unpacked register arrays by flat
        index and synthesis by element, so 1,488 correlator registers paired by no
@@ -212,15 +213,17 @@ Second review of the plan
      - minor
      - The specification's DFT section allows ``rst_n`` to change only while the
        clocks are stopped or 5 ns to 10 ns after their rising edge.
-     - ``make shift-reset`` in ``make signoff`` times that window at both corners.
+     - ``make shift-reset`` in ``make signoff`` times that window at both corners and
+       fails on any failing endpoint; ``shift-reset-bad`` shows it failing.
    * - DR-28
      - The interface specification gave the host 15 ns of ``spi_miso`` setup with the
        pads included, but counted only the ``clk`` cycles.
      - minor
      - The figure is 7 ns at a 50 ns low phase, with the input path, the output flop
        and the pad counted, as the integration notes derive.
-     - Derived from sign-off's port timing and the kit's I/O Liberty; not simulated
-       with delays.
+     - Follows from the SPI pad bounds of func, bist and shift, which sign-off's
+       slack check holds, and ``spi-bounds-bad`` shows the timing failing beyond
+       them; not simulated with delays.
    * - DR-29
      - In scan shift every memory's functional and BIST enables follow the shifting
        flops, so the memories are accessed at random and the shift draws 102.2% of
@@ -229,8 +232,9 @@ Second review of the plan
      - The memory wrappers hold all six enables of each macro low while
        ``test_mode`` and ``scan_en`` are both high (RTL change after freeze, with the
        power report as its reason), made as a functional ECO on the release 1.0
-       layout (release 1.1).
+       layout (release 1.1) and part of the RTL of release 1.2's new layout.
      - The scan shift check asserts at every shift edge that no macro enable is
-       high, and fails on the release 1.0 netlist (``make check-scan-hold-bad``);
-       the power check's shift bench and sign-off's equiv and rtl checks run on the
-       ECO netlist (release 1.1 record).
+       high, and fails on a copy of the final netlist with one enable tied high
+       (``make check-scan-hold-bad``); the power check's shift bench and sign-off's
+       equiv and rtl checks run on the final netlist (release 1.1 and 1.2
+       records).
