@@ -1,7 +1,7 @@
-# The functional constraints with 1.5 ns more on each SPI input path and
-# 15 pF on spi_miso, where the host timing of the interface specification
-# no longer holds.
+# The functional constraints with 1.5 ns more on each SPI input path and on
+# the spi_miso output path, where the host timing of the interface
+# specification no longer holds.
 source constraints/func.sdc
 source constraints/func_static.sdc
 set_input_delay 1.5 -clock clk [get_ports {spi_sck spi_cs_n spi_mosi}]
-set_load 15.0 [get_ports spi_miso]
+set_output_delay 1.5 -clock clk [get_ports spi_miso]
