@@ -133,3 +133,30 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 
      - 0 (drc pass)
      - not read (same layout)
+   * - release-1.2, folded RTL before the mends (quick sign-off checks and 18 logic and layout checks passed)
+     - 32949a3
+     - GDS, sealed and filled
+     - +1.177
+     - 0
+     - +0.094 (fast)
+     - 3 gcell edges at global route
+     - 0 (drc pass)
+     - 1.35
+   * - release-1.2, first layout of the mended RTL (sign-off slack FAIL, register file read path)
+     - d2bff83
+     - GDS, sealed and filled
+     - -0.249
+     - -0.249
+     - +0.076 (fast)
+     - 2 gcell edges at global route
+     - not run
+     - not read
+   * - release-1.2 (make signoff SIGNOFF PASS, 29 passed; its own checks stopped at the SPI bounds bad case, mended in b4d17c8)
+     - 3e0e1ae
+     - GDS, sealed and filled
+     - +0.313
+     - 0
+     - +0.090 (fast, func), +0.014 (fast, shift)
+     - 2 gcell edges at global route
+     - 0 (drc pass)
+     - 1.40 (53.2%)
