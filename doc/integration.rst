@@ -43,9 +43,9 @@ No order for powering the two supplies was found in the kit's I/O documents, and
 pads with one supply missing have not been analysed. The board therefore holds
 ``rst_n`` and ``trst_n`` low until both supplies are up.
 
-At full load the chip draws 49.904 mW at the typical corner (estimate, power check on
-the final netlist of release 1.1), 41.18 mA from VDD and 0.15 mA from IOVDD. A
-scan shift at 20 MHz draws 42.89 mW, 86.0% of full load, because the
+At full load the chip draws 51.570 mW at the typical corner (estimate, power check on
+the final netlist of release 1.2), 42.90 mA from VDD and 0.03 mA from IOVDD. A
+scan shift at 20 MHz draws 42.93 mW, 83.2% of full load, because the
 memories' enables are held off while the chains shift. The power of each workload is in the power document. The IOVDD
 figure is the I/O side of the pads in the power check's window. No check of the
 project analyses the IOVDD rail itself.
@@ -447,7 +447,7 @@ These points remain for integration and test:
   RTL change.
 * No scan test patterns have been generated. The chains were checked by the shift
   simulation only.
-* A scan shift at 20 MHz draws 86.0% of full load. The specification sets no
+* A scan shift at 20 MHz draws 83.2% of full load. The specification sets no
   budget for it. The IR drop is judged at full load, which is above it.
 * 74 groups of spare cells stand over the rows for metal-only fixes (specification,
   section Floorplan), each kind within 179 um of every row point in release 1.2.
