@@ -188,6 +188,42 @@ The clean layout is the same as the working build's (final DEF SHA-256
      - 25 of 30
      - 25 of 30
 
+SPI pad bounds
+--------------
+
+Slack of the SPI pad paths against their bounds in func on the layout of ``3e0e1ae``,
+from sign-off's timing reports (bist and shift hold the same bounds and give the same
+input figures). The interface's host timing rests on these bounds, not on one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - ``spi_sck``
+     - ``spi_mosi``
+     - ``spi_cs_n``
+     - ``spi_miso``
+   * - slow, setup (bounds 2.0 ns and 6.1 ns)
+     - +0.472
+     - +0.342
+     - +0.325
+     - +0.940
+   * - fast, setup
+     - +1.391
+     - +1.327
+     - +1.320
+     - +3.901
+   * - slow, hold
+     - +0.667
+     - +0.786
+     - +0.805
+     - +4.384
+   * - fast, hold
+     - +0.266
+     - +0.322
+     - +0.329
+     - +1.645
+
 Noticed and left
 ----------------
 
