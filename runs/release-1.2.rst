@@ -155,6 +155,10 @@ Runs
    of 30 by the design's bench alone (survivors 12, 15, 24 and 31) and 18 of 20 in
    control logic.
 
+#. **CI again** on clean clones with empty home folders: ``b4d17c8`` exit 0 in 31 min
+   22 s (its mutant check caught 26 of 30 by the design's bench alone, with mutant 12
+   set aside by rule), and ``537c140``, the README of this release, exit 0 in 32 min
+   27 s.
 #. **Second release run**: ``make signoff`` on a clean checkout of ``1d65f08``, which
    holds the mended bad case and the recorded figures, started at 00:59 to run sign-off
    and every own check in one sequence. It had not ended when this record was written.
