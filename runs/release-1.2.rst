@@ -160,8 +160,22 @@ Runs
    set aside by rule), and ``537c140``, the README of this release, exit 0 in 32 min
    27 s.
 #. **Second release run**: ``make signoff`` on a clean checkout of ``1d65f08``, which
-   holds the mended bad case and the recorded figures, started at 00:59 to run sign-off
-   and every own check in one sequence. It had not ended when this record was written.
+   holds the mended bad case and the recorded figures, from 00:59, to run sign-off and
+   every own check in one sequence. It rebuilt the same final DEF (MD5 ``32d3a630``)
+   and ended SIGNOFF PASS with 30 checks passed, the record check among them::
+
+       PASS  gatesim      18 of 18 items passed, 2542 s
+       PASS  lvs          27 of 27 items passed, 2772 s
+       PASS  mutants      2 of 2 items passed, 2822 s
+               note: all: 83.3% by the design's own bench alone, which is what binds at a release
+               note: control: 90.0% by the design's own bench alone, which is what binds at a release
+       PASS  rtl          7 of 7 items passed, 3024 s
+       PASS  power        4 of 4 items passed, 4417 s
+       PASS  ir           2 of 2 items passed, 4566 s
+       PASS  record       22 of 22 items passed, 0 s
+       SIGNOFF PASS bowsprit: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   Its own checks had not ended when this record was written.
 
 ``doc/power.rst`` is generated from the power check of run 4 (``make power-report``).
 The clean layout is the same as the working build's (final DEF SHA-256
