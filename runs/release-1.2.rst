@@ -175,7 +175,10 @@ Runs
        PASS  record       22 of 22 items passed, 0 s
        SIGNOFF PASS bowsprit: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-   Its own checks had not ended when this record was written.
+   Every own check that ``make signoff`` runs next passed, the SPI bounds bad case
+   included (all four SPI paths failing, ``spi_miso`` by 0.560 ns), with the same
+   figures as run 4 (power 3 budgets in 1,691 s), and ``make signoff`` exited 0 after
+   120 minutes. This is the run that signs release 1.2 off.
 
 ``doc/power.rst`` is generated from the power check of run 4 (``make power-report``).
 The clean layout is the same as the working build's (final DEF SHA-256

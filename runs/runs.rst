@@ -160,3 +160,12 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 2 gcell edges at global route
      - 0 (drc pass)
      - 1.40 (53.2%)
+   * - release-1.2 again (make signoff SIGNOFF PASS, 30 passed with record; every own check passed)
+     - 1d65f08
+     - GDS, sealed and filled, same final DEF as 3e0e1ae's
+     - +0.313
+     - 0
+     - +0.090 (fast, func), +0.014 (fast, shift)
+     - 2 gcell edges at global route
+     - 0 (drc pass)
+     - 1.40 (53.2%)
