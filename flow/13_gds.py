@@ -152,6 +152,14 @@ tiles = [pya.Box(x, y, min(x + tile, frame_box.right), min(y + tile, frame_box.t
 # density that gap fill brings a tile up to.
 # Small squares and strips come nearer the wires, down to the kit's least
 # space, where the routing leaves only narrow gaps.
+# GatPoly fill that meets Activ fill must cross it with an end cap (GFil.j,
+# 0.18 um), so GatPoly first crosses each Activ square as a strip, 1.4 um
+# high with caps of CROSS_CAP, where the whole strip keeps the layer's
+# clearance; its own squares then keep CROSS_CLEAR from every Activ square,
+# which also holds them 0.9 um from the strips (GFil.c asks 0.8).
+CROSS_CAP = 0.3
+CROSS_HEIGHT = 1.4
+CROSS_CLEAR = 1.2
 metal_squares = [(4.0, 4.0, 5.2, 5.2, 1.0), (2.0, 2.0, 2.8, 2.8, 0.6),
                  (3.0, 1.0, 3.8, 1.8, 0.5), (1.0, 3.0, 1.8, 3.8, 0.5), (1.0, 1.0, 1.8, 1.8, 0.5)]
 fill_plan = [
@@ -207,6 +215,7 @@ def gap_pieces(free, box, needed):
     return chosen
 
 
+activ_squares = {}
 for name, number, clearance, kept, squares_by_size, gap_target in fill_plan:
     target = top.shapes(layer_of(layout, number, 22))
     kept_clear = kept.sized(micron(clearance))
@@ -214,12 +223,26 @@ for name, number, clearance, kept, squares_by_size, gap_target in fill_plan:
     area = 0
     count = 0
     gap_area = 0
-    for box in tiles:
+    for index, box in enumerate(tiles):
         base = (frame & pya.Region(box)) - kept_clear
         if base.is_empty():
             continue
         taken = shapes_near(number, box.enlarged(micron(5.0), micron(5.0)), skipped)
         placed = pya.Region()
+        if number == 5 and index in activ_squares:
+            strips = pya.Region()
+            for square in activ_squares[index].each():
+                edge = square.bbox()
+                middle = (edge.bottom + edge.top) // 2
+                strips.insert(pya.Box(edge.left - micron(CROSS_CAP), middle - micron(CROSS_HEIGHT / 2),
+                                      edge.right + micron(CROSS_CAP), middle + micron(CROSS_HEIGHT / 2)))
+            strips = strips.inside((frame & pya.Region(box.enlarged(micron(1.0), micron(1.0)))) - kept_clear)
+            target.insert(strips)
+            area += strips.area()
+            count += strips.count()
+        if number == 5:
+            near = pya.RecursiveShapeIterator(layout, top, layer_of(layout, 1, 22), box.enlarged(micron(5.0), micron(5.0)), False)
+            base -= pya.Region(near).sized(micron(CROSS_CLEAR))
         for size_x, size_y, pitch_x, pitch_y, keep_out in squares_by_size:
             free = base - placed.sized(micron(pitch_x - size_x))
             if keep_out is not None:
@@ -229,6 +252,8 @@ for name, number, clearance, kept, squares_by_size, gap_target in fill_plan:
             placed += squares
             area += squares.area()
             count += squares.count()
+        if number == 1:
+            activ_squares[index] = placed
         if gap_target is None:
             continue
         needed = gap_target * box.area() - drawn_area(number, box) - placed.area()
