@@ -18,9 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The ring on the two top metals takes the supply from the pad ring; the
 # straps on the same layers feed the cell rails on Metal1 through via stacks.
+# The ring's lines are 10 um wide and run along the whole core, so they stand
+# 6 um apart: the kit asks 5 um beside a TopMetal2 line wider than 5 um over a
+# run of more than 50 um (TM2.bR).
 set strap_width $::env(GRID_STRAP_WIDTH)
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 6.0 \
   -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $::env(GRID_TM1_PITCH) \
