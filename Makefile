@@ -425,7 +425,8 @@ own-checks: check-scan check-xprop check-gating check-mutant-proofs
 # The checks that make signoff runs after sign-off on a level, on their own.
 own-checks-level:
 	$(MAKE) --no-print-directory $(LEVEL_CHECKS) $(LEVEL_SETTINGS)
-own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad check-mutant-proofs-bad
+own-checks-bad: check-scan-bad check-xprop-bad check-gating-bad check-mutant-proofs-bad check-kit-drc-bad \
+  check-own-rules-bad
 
 # CI checks the stitched placement and the synthesized netlist; make signoff
 # gives the final netlist to all three.
@@ -480,6 +481,36 @@ check-scan-hold-bad: $(STAGE_DIR)/final.v
 	grep "^scan-hold:\|^scan_shift FAIL" $(CHECKS)/bad/scan_hold.log
 	grep -q "macro enables high in shift" $(CHECKS)/bad/scan_hold.log
 	grep -q "^scan_shift FAIL .*: 1 problems" $(CHECKS)/bad/scan_hold.log
+
+# KIT DRC
+# The kit's whole DRC on the final GDS, by the kit's own runner: the main
+# deck with its recommended rules, the density deck and the extra rules
+# (checks/kit_drc.py); any marker fails it. The bad input is a small
+# generated GDS (tests/checks/kit_drc_bad.py) with GatPoly fill across the
+# edge of Activ fill (GFil.j) and two wide TopMetal2 lines 4 um apart, which
+# the own rule that sign-off runs (checks/rules/tm2_wide_space.drc) must flag.
+.PHONY: check-kit-drc check-kit-drc-bad check-own-rules-bad kit-drc-bad-gds
+KIT_DRC_PARTS   = 8
+KIT_DRC_BAD_GDS = $(CHECKS)/bad/kit_drc_bad.gds
+
+check-kit-drc: $(STAGE_DIR)/final.gds
+	$(PYTHON) checks/kit_drc.py --gds $(STAGE_DIR)/final.gds --top $(DESIGN_TOP) --work $(CHECKS)/kit_drc \
+	  --parts $(KIT_DRC_PARTS)
+
+kit-drc-bad-gds:
+	@mkdir -p $(CHECKS)/bad
+	klayout -b -r tests/checks/kit_drc_bad.py -rd output=$(KIT_DRC_BAD_GDS)
+
+check-kit-drc-bad: kit-drc-bad-gds
+	$(PYTHON) checks/kit_drc.py --gds $(KIT_DRC_BAD_GDS) --top kit_drc_bad --work $(CHECKS)/kit_drc_bad \
+	  --parts 4 --expect GFil.j
+
+check-own-rules-bad: kit-drc-bad-gds
+	rm -f $(CHECKS)/bad/tm2_wide_space.lyrdb
+	klayout -b -r checks/rules/tm2_wide_space.drc -rd input=$(abspath $(KIT_DRC_BAD_GDS)) -rd top_cell=kit_drc_bad \
+	  -rd report=$(abspath $(CHECKS))/bad/tm2_wide_space.lyrdb > $(CHECKS)/bad/tm2_wide_space.log 2>&1
+	test "$$(grep -c "<category>'TM2.bR'</category>" $(CHECKS)/bad/tm2_wide_space.lyrdb)" -ge 1
+	@echo "tm2_wide_space: TM2.bR flags the bad input's two wide TopMetal2 lines 4 um apart"
 
 check-xprop-bad: $(NETLIST)
 	@mkdir -p $(CHECKS)/bad

@@ -179,7 +179,7 @@ SIGNOFF_CORES  = 14
 SIGNOFF_RECORD ?=
 LEVEL_CHECKS   = own-checks check-floorplan check-insertion census census-bad capture-routed capture-routed-bad \
   shift-reset shift-reset-bad spi-bounds-bad views views-readback pinout-bad views-readback-bad check-power \
-  check-scan-hold-bad spare-report spare-report-bad
+  check-scan-hold-bad spare-report spare-report-bad check-kit-drc
 LEVEL_SETTINGS = SCAN_NETLIST=$(STAGE_DIR)/final.v CHECK_NETLIST=$(STAGE_DIR)/final.v
 
 .PHONY: signoff

@@ -82,8 +82,13 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
+# The kit's extra rules (its filler rules among them) run on every sign-off
+# run; a release run leaves them out at this size, and make signoff then runs
+# them in make check-kit-drc. The own rule stands for TopMetal2's wide-line
+# space (TM2.bR), which the kit's deck as installed does not flag.
 [decks]
-extra_rules = false
+extra_rules = true
+own = ["checks/rules/tm2_wide_space.drc"]
 
 # SCAN
 [[inserted]]
