@@ -485,7 +485,8 @@ check-scan-hold-bad: $(STAGE_DIR)/final.v
 # KIT DRC
 # The kit's whole DRC on the final GDS, by the kit's own runner: the main
 # deck with its recommended rules, the density deck and the extra rules
-# (checks/kit_drc.py); any marker fails it. The bad input is a small
+# (checks/kit_drc.py); any marker fails it, apart from the known misses of
+# checks/kit_drc_known.toml, which it prints. The bad input is a small
 # generated GDS (tests/checks/kit_drc_bad.py) with GatPoly fill across the
 # edge of Activ fill (GFil.j) and two wide TopMetal2 lines 4 um apart, which
 # the own rule that sign-off runs (checks/rules/tm2_wide_space.drc) must flag.
@@ -495,7 +496,7 @@ KIT_DRC_BAD_GDS = $(CHECKS)/bad/kit_drc_bad.gds
 
 check-kit-drc: $(STAGE_DIR)/final.gds
 	$(PYTHON) checks/kit_drc.py --gds $(STAGE_DIR)/final.gds --top $(DESIGN_TOP) --work $(CHECKS)/kit_drc \
-	  --parts $(KIT_DRC_PARTS)
+	  --parts $(KIT_DRC_PARTS) --known checks/kit_drc_known.toml
 
 kit-drc-bad-gds:
 	@mkdir -p $(CHECKS)/bad

@@ -10,16 +10,23 @@ rules included). Any marker fails the check. A deck whose log is missing,
 which did not end, or whose results were not merged also fails it, as does
 a time-out, so that a run that could not finish never reads as clean.
 
+--known FILE names misses that the project cannot mend, each a rule pattern
+with the most markers it may have and its reason: they are printed on every
+run as known misses and do not fail the check, while more markers than the
+file allows do.
+
 --expect RULE (repeatable) turns it round for a bad input: the check then
 passes only if the run fails with markers of each rule named.
 """
 import argparse
+import fnmatch
 import os
 import re
 import shutil
 import subprocess
 import sys
 import time
+import tomllib
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
@@ -128,6 +135,7 @@ def main():
     parser.add_argument("--parts", type=int, default=8, help="the runner's --mp")
     parser.add_argument("--timeout", type=float, default=240, help="minutes")
     parser.add_argument("--expect", action="append", default=[], help="a rule the bad input must break")
+    parser.add_argument("--known", help="a TOML file of known misses")
     arguments = parser.parse_args()
     try:
         found = run(arguments)
@@ -141,10 +149,37 @@ def main():
             return 1
         print(f"kit-drc: the check fails on the bad input, with {' '.join(arguments.expect)} among its rules")
         return 0
-    if found:
-        print("kit-drc: FAIL")
+    known = []
+    if arguments.known:
+        try:
+            with open(arguments.known, "rb") as handle:
+                known = tomllib.load(handle).get("known", [])
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"kit-drc: FAIL (cannot judge): the known misses {arguments.known} cannot be read: {error}")
+            return 1
+    unexplained = dict(found)
+    for entry in known:
+        if not {"rules", "max", "reason"} <= set(entry):
+            print(f"kit-drc: FAIL (cannot judge): a known miss lacks rules, max or reason: {entry}")
+            return 1
+        rules = [name for name in unexplained if fnmatch.fnmatchcase(name, entry["rules"])]
+        count = sum(len(unexplained[name]) for name in rules)
+        if count > entry["max"]:
+            print(f"kit-drc: {entry['rules']}: {count} markers, more than the {entry['max']} known")
+            continue
+        if count:
+            print(f"kit-drc: known miss {entry['rules']}: {count} markers (at most {entry['max']}): {entry['reason']}")
+        for name in rules:
+            del unexplained[name]
+    if unexplained:
+        count = sum(len(places) for places in unexplained.values())
+        print(f"kit-drc: FAIL: {count} markers in {len(unexplained)} rules beyond the known misses: "
+              f"{' '.join(sorted(unexplained))}")
         return 1
-    print("kit-drc: PASS")
+    if found:
+        print("kit-drc: PASS apart from the known misses above")
+    else:
+        print("kit-drc: PASS, no marker")
     return 0
 
 

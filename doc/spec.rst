@@ -746,8 +746,9 @@ growth of 1.34 over synthesis, and reaches 52.8% utilization (``runs/full-signof
   placement and legalized at the start of the clock tree stage, and every point of the
   core's rows lies within about 200 um of each kind.
 * Macros keep a 40 um halo. Signals route on Metal1 to Metal5. The grid has a core ring
-  on TopMetal1 and TopMetal2 fed from the supply pads, Metal1 rails, TopMetal1 straps
-  every 25.2 um and TopMetal2 straps every 50.4 um. The macros' supply bars are Metal4
+  on TopMetal1 and TopMetal2 fed from the supply pads, its two lines 10 um wide and 6 um
+  apart (the kit asks 5 um beside a TopMetal2 line wider than 5 um), Metal1 rails,
+  TopMetal1 straps every 25.2 um and TopMetal2 straps every 50.4 um. The macros' supply bars are Metal4
   along their short side, so the R0 and MX macros get Metal5 straps across them and the
   R90 and R270 macros TopMetal1 straps with via stacks, each orientation in its own
   macro grid.
