@@ -20,6 +20,7 @@ passes only if the run fails with markers of each rule named.
 """
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 import shutil
@@ -35,6 +36,14 @@ KIT_DRC = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.te
 
 class CheckError(Exception):
     pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def markers(report):
@@ -76,19 +85,32 @@ def run(arguments):
     if not gds.is_file():
         raise CheckError(f"the GDS {gds} is missing")
     work = Path(arguments.work)
-    if work.exists():
-        shutil.rmtree(work)
-    work.mkdir(parents=True)
     command = [python, str(runner), f"--path={gds}", f"--topcell={arguments.top}", f"--run_dir={work.resolve()}",
                f"--mp={arguments.parts}", "--run_mode=deep"]
-    print("kit-drc: " + " ".join(command), flush=True)
-    started = time.time()
-    with open(work / "runner.log", "w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout * 60)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"the kit's DRC did not end within {arguments.timeout} min")
-    minutes = (time.time() - started) / 60
+    if arguments.reuse:
+        # Judge an earlier run of the same GDS again, with all the checks below.
+        stamp = work / "gds.sha256"
+        if not stamp.is_file() or stamp.read_text().split()[0] != sha256(gds):
+            raise CheckError(f"{work} holds no run of this GDS ({stamp} missing or for another file)")
+        returncode = int((work / "runner.rc").read_text())
+        minutes = float((work / "runner.minutes").read_text())
+        print(f"kit-drc: judging the earlier run in {work} again", flush=True)
+    else:
+        if work.exists():
+            shutil.rmtree(work)
+        work.mkdir(parents=True)
+        (work / "gds.sha256").write_text(f"{sha256(gds)}  {gds}\n")
+        print("kit-drc: " + " ".join(command), flush=True)
+        started = time.time()
+        with open(work / "runner.log", "w") as log:
+            try:
+                returncode = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                            timeout=arguments.timeout * 60).returncode
+            except subprocess.TimeoutExpired:
+                raise CheckError(f"the kit's DRC did not end within {arguments.timeout} min")
+        minutes = (time.time() - started) / 60
+        (work / "runner.rc").write_text(f"{returncode}\n")
+        (work / "runner.minutes").write_text(f"{minutes:.2f}\n")
     runner_log = (work / "runner.log").read_text(errors="replace")
 
     # Every deck the runner started must have written its log and ended.
@@ -112,8 +134,8 @@ def run(arguments):
         raise CheckError(f"the runner merged no report ({stem}full.lyrdb) in {work}")
     found, descriptions = markers(reports[0])
     total = sum(len(places) for places in found.values())
-    if result.returncode not in (0, 1) or (result.returncode == 1 and total == 0) or (result.returncode == 0 and total):
-        raise CheckError(f"the runner ended with {result.returncode} and its report holds {total} markers")
+    if returncode not in (0, 1) or (returncode == 1 and total == 0) or (returncode == 0 and total):
+        raise CheckError(f"the runner ended with {returncode} and its report holds {total} markers")
 
     lines = [f"kit-drc: {gds} ({arguments.top}), decks: main tables {' '.join(tables)}, density, sg13g2_maximal; "
              f"{minutes:.1f} min at {arguments.parts} parts"]
@@ -136,6 +158,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=240, help="minutes")
     parser.add_argument("--expect", action="append", default=[], help="a rule the bad input must break")
     parser.add_argument("--known", help="a TOML file of known misses")
+    parser.add_argument("--reuse", action="store_true", help="judge the earlier run in --work of the same GDS again")
     arguments = parser.parse_args()
     try:
         found = run(arguments)
