@@ -178,15 +178,23 @@ fill_plan = [
 # The squares miss the gaps of two or three free tracks between routed wires,
 # which left 800 um windows of the core under the kit's 25% on Metal2 to
 # Metal4. In a tile below its target, the free area 0.45 um from every wire
-# (the rule asks 0.42) is cut into pieces of at most 4.8 um, within the kit's
-# largest fill shape of 5 um, and evenly spread pieces are added up to the
-# target. They keep clear of the tile's edge and of the squares, so that no
-# two fill shapes merge.
+# (the rule asks 0.42) is cut into cells of at most 4.8 um, within the kit's
+# largest fill shape of 5 um, 0.5 um apart, and each cell's free area is
+# opened by GAP_WIDTH, the kit's least fill width (MnFil.a1, 1.0 um). A piece
+# that still has a part narrower than that, or stands less than GAP_SPACE
+# from another piece (MnFil.b asks 0.42 um), is dropped. Evenly spread pieces
+# are then added up to the target, 0.5 um clear of the squares.
 GAP_KEEP_OUT = 0.45
 GAP_CELL = 4.8
-GAP_PITCH = 5.2
-GAP_WIDTH = 0.2
-GAP_AREA = 0.2
+GAP_PITCH = 5.3
+GAP_WIDTH = 1.0
+GAP_SPACE = 0.5
+
+# Fill of a tile keeps this far from the fill of the tiles before it, which
+# the grids alone do not ensure where squares of different sizes meet at a
+# tile's edge (MnFil.b, AFil.b and GFil.c). The top metals' single grid keeps
+# its own pitch across tiles.
+TILE_SPACE = {1: 0.5, 5: 0.9, 8: 0.5, 10: 0.5, 30: 0.5, 50: 0.5, 67: 0.5}
 
 
 def drawn_area(number, box):
@@ -203,7 +211,10 @@ def gap_pieces(free, box, needed):
             cells.insert(pya.Box(x, y, x + size, y + size))
     pieces = free & cells
     half = micron(GAP_WIDTH / 2)
-    pieces = (pieces.sized(-half).sized(half) & free & cells).with_area(int(GAP_AREA / layout.dbu ** 2), None, False)
+    pieces = pieces.sized(-half).sized(half) & free & cells
+    narrow = pieces.width_check(micron(GAP_WIDTH)).polygons(1)
+    close = pieces.space_check(micron(GAP_SPACE)).polygons(1)
+    pieces = pieces.not_interacting(narrow).not_interacting(close)
     total = pieces.area()
     if total <= needed:
         return pieces
@@ -228,6 +239,10 @@ for name, number, clearance, kept, squares_by_size, gap_target in fill_plan:
         if base.is_empty():
             continue
         taken = shapes_near(number, box.enlarged(micron(5.0), micron(5.0)), skipped)
+        if number in TILE_SPACE:
+            earlier = pya.RecursiveShapeIterator(layout, top, layer_of(layout, number, 22),
+                                                 box.enlarged(micron(5.0), micron(5.0)), False)
+            base -= pya.Region(earlier).sized(micron(TILE_SPACE[number]))
         placed = pya.Region()
         if number == 5 and index in activ_squares:
             strips = pya.Region()
@@ -260,7 +275,7 @@ for name, number, clearance, kept, squares_by_size, gap_target in fill_plan:
         if needed <= 0:
             continue
         inner = pya.Region(box.enlarged(-micron(0.2), -micron(0.2)))
-        free = (base & inner) - placed.sized(micron(0.3)) - taken.sized(micron(GAP_KEEP_OUT))
+        free = (base & inner) - placed.sized(micron(GAP_SPACE)) - taken.sized(micron(GAP_KEEP_OUT))
         pieces = gap_pieces(free, box, needed)
         target.insert(pieces)
         gap_area += pieces.area()
