@@ -6,19 +6,19 @@ bowsprit,bench_track_end_ns,4.0372e+06
 bowsprit,bench_track_start_ns,2.13756e+06
 bowsprit,bench_window_end_ns,2.43926e+07
 bowsprit,bench_window_start_ns,2.36051e+07
-bowsprit,cell_area_um2,1.39936e+06
+bowsprit,cell_area_um2,1.40044e+06
 bowsprit,core_area_um2,5.28191e+06
 bowsprit,die_area_um2,9.51402e+06
 bowsprit,excepted_endpoints,22662
 bowsprit,exceptions,64
-bowsprit,hold_slack_ns,0.013939
+bowsprit,hold_slack_ns,0.012186
 bowsprit,max_delays_ns,36.795
 bowsprit,period_ns,8.695
-bowsprit,power_mw,53.6057
-bowsprit,setup_slack_ns,0.313189
+bowsprit,power_mw,53.6079
+bowsprit,setup_slack_ns,0.314365
 bowsprit,synth_cells,56597
 bowsprit,timed_endpoints,110947
-bowsprit,wire_length_um,5.02115e+06
+bowsprit,wire_length_um,5.02099e+06
 bowsprit-eco,bench_grid_cycles,90563
 bowsprit-eco,bench_idle_end_ns,469532
 bowsprit-eco,bench_idle_start_ns,169532
