@@ -43,8 +43,8 @@ No order for powering the two supplies was found in the kit's I/O documents, and
 pads with one supply missing have not been analysed. The board therefore holds
 ``rst_n`` and ``trst_n`` low until both supplies are up.
 
-At full load the chip draws 51.570 mW at the typical corner (estimate, power check on
-the final netlist of release 1.2), 42.90 mA from VDD and 0.03 mA from IOVDD. A
+At full load the chip draws 51.572 mW at the typical corner (estimate, power check on
+the final netlist of release 1.3), 42.91 mA from VDD and 0.03 mA from IOVDD. A
 scan shift at 20 MHz draws 42.93 mW, 83.2% of full load, because the
 memories' enables are held off while the chains shift. The power of each workload is in the power document. The IOVDD
 figure is the I/O side of the pads in the power check's window. No check of the
@@ -450,7 +450,7 @@ These points remain for integration and test:
 * A scan shift at 20 MHz draws 83.2% of full load. The specification sets no
   budget for it. The IR drop is judged at full load, which is above it.
 * 74 groups of spare cells stand over the rows for metal-only fixes (specification,
-  section Floorplan), each kind within 179 um of every row point in release 1.2.
+  section Floorplan), each kind within 179 um of every row point in release 1.3.
 * Synthesis joins the loads of IDCODE version bits 1 to 3 onto one tie-low cell, and
   the layout keeps six of the eight version tie cells. A metal-only change of the
   version moves each changed bit's gate pin to the tie cell of the other value beside

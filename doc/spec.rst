@@ -698,7 +698,8 @@ registers by name. ``1ebb15a`` (release 1.1) holds the memory enables off in sca
 because the power check of release 1.0 found the shift above full load, and takes the
 IDCODE version from tie cells. Release 1.1 was made as a functional ECO on the layout of
 release 1.0. Release 1.2 is a new layout of the present RTL on the same floorplan
-settings.
+settings, and release 1.3 lays it out again with the core ring's TopMetal2 lines 6 um
+apart and a fill drawn to the kit's filler rules.
 
 .. list-table::
    :header-rows: 1

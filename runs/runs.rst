@@ -169,3 +169,21 @@ unless the row says otherwise. Records of the runs are the other files of this f
      - 2 gcell edges at global route
      - 0 (drc pass)
      - 1.40 (53.2%)
+   * - release-1.3, first layout (make signoff SIGNOFF FAIL: drc with the kit's extra rules, on the metal fill; 28 passed)
+     - cbf9bd9
+     - GDS, sealed and filled
+     - +0.314
+     - 0
+     - +0.090 (fast, func), +0.012 (fast, shift)
+     - 2 gcell edges at global route
+     - 604,534 fill markers (MnFil.a1, MnFil.b)
+     - 1.40 (53.2%)
+   * - release-1.3, mended fill (sign-off drc and lvs on the new GDS of the same DEF; own checks passed)
+     - 670bc1e
+     - GDS, sealed and filled, same final DEF as cbf9bd9's
+     - +0.314
+     - 0
+     - +0.090 (fast, func), +0.012 (fast, shift)
+     - 2 gcell edges at global route
+     - 0 (drc pass, 863 rules with the extra rules)
+     - 1.40 (53.2%)
