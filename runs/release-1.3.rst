@@ -107,8 +107,9 @@ Runs
    checks/kit_drc_known.toml``, from 21:15): all 38 tables and the density deck ended,
    with markers of the two known misses only (Pad.fR 693, metal1_pin_Offgrid 9,728)
    and densities within the kit's bounds (Metal1 39.01%, GatPoly 17.01%, Activ
-   39.36%). The extra-rules deck had not ended when this record was written, so the
-   check has no verdict on this GDS yet.
+   39.36%). The extra-rules deck had not ended after 2 h 7 min (13 GB) when this record
+   was written, so the check has no verdict on this GDS yet; sign-off's drc of run 5
+   ran the same extra rules, in parts, and passed.
 
 #. **Own checks** of ``make signoff`` on the final layout (``make -k -j3`` of every own
    check but ``check-kit-drc`` in the checkout of run 5, with run 2's sign-off folder
@@ -125,7 +126,8 @@ Runs
 #. **CI** (``.ci/run`` on a clean clone of ``670bc1e``, empty home folder, beside runs
    5 and 6): exit 0 in 16 min 31 s. The kit's DRC and the own TM2.bR rule failed on
    their bad GDS as they must; the mutant check passed with 25 of 30 by the design's
-   bench alone and 18 of 20 in control logic.
+   bench alone and 18 of 20 in control logic. Again on ``24c7535``, the README of this
+   release: exit 0 in 16 min 44 s.
 
 Figures
 -------
